@@ -1,0 +1,477 @@
+Vauxite-TEQ specification
+=========================
+
+Vauxite-TEQ equalizes the two antenna branches of an 8-VSB receiver and decodes
+the twelve interleaved trellis codes. The branches are aligned on segment sync,
+filtered by two 24-tap fractionally spaced feed-forward filters, summed, and a
+feedback filter of ``FEEDBACK_TAPS`` symbol-spaced taps is subtracted. The
+nearest 26 feedback taps take the equalizer's own soft symbol means. Older taps
+take posterior means from the trellis decoder. One LMS error adapts all
+coefficients. Decisions leave at a fixed latency of L = 290 symbols after the
+equalizer output.
+
+The block runs on one core clock ``clk`` of 139.91 MHz, which is 13 times the
+10.762 Mbaud symbol rate. Every unit handles one symbol in each slot of 13
+cycles, so the throughput is one symbol per 13 cycles for any
+``FEEDBACK_TAPS`` (64 to 128, 96 by default). The register file runs on
+``axi_clk``, the core clock divided by 2 outside the block.
+
+This document defines the function bit-exactly. The reference model in
+``model/`` follows it, and the testbench compares the RTL with the model.
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned. ``>>>`` is an
+arithmetic shift right (rounding toward minus infinity). ``sat_N(v)`` clamps
+v to the signed N-bit range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - scale
+   * - input sample x
+     - 10 bits
+     - 32 per symbol level (level +7 is 224)
+   * - equalizer output y
+     - 12 bits
+     - 64 per level
+   * - soft mean d, posterior mean
+     - 8 bits
+     - 16 per level (level +7 is 112)
+   * - reliability r
+     - 6 bits, unsigned
+     - 0 to 63
+   * - coefficient register c
+     - 20 bits
+     - 1.0 is 2^18
+   * - coefficient used by the filter
+     - 16 bits
+     - c >>> 4, so 1.0 is 2^14
+   * - error e
+     - 12 bits
+     - 64 per level, clamped to -2047 to +2047
+   * - decoder input q
+     - 8 bits
+     - 8 per level
+
+Symbol levels are the odd integers -7 to +7.
+
+Symbol stream and tags
+----------------------
+
+The branch aligner delivers one aligned word per slot. Word j holds two T/2
+samples of each branch, the on-time sample first: ``xA[2j]``, ``xA[2j+1]``,
+``xB[2j]``, ``xB[2j+1]``. A word can be empty (no symbol in that slot). Empty
+words carry zero samples.
+
+Every word also carries a tag, derived from branch A's sync flags as described
+under Branch alignment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - meaning
+   * - valid
+     - the word holds an aligned symbol (0 for an empty word)
+   * - locked
+     - a field sync has been seen on branch A, so the fields below are known
+   * - position p
+     - 0 to 831, the symbol's place in its segment (0 to 3 are the segment sync)
+   * - field segment
+     - the symbol lies in the field sync segment
+   * - decoder k
+     - (4 * (segment number mod 3) + p) mod 12, where the field sync segment is segment 0
+
+From the tag follow the symbol classes used below:
+
+* A sync symbol has p < 4. Its known level is +5, -5, -5, +5 for p = 0 to 3.
+* A data symbol is valid, locked, not in the field sync segment, and has p >= 4.
+  It belongs to decoder k.
+* Every other valid symbol (the rest of the field sync segment, or any symbol
+  before lock) is a plain symbol. It is equalized but not decoded.
+
+The decoder index equals the symbol's count within the field, modulo 12,
+because a segment of 832 symbols is 4 modulo 12. Data symbols of each decoder
+are therefore 12 slots apart except where a sync symbol takes the slot. The
+count restarts in every field and a field (313 segments) is 4 modulo 12, so
+the decoder of a symbol is carried with the symbol in its tag and never
+derived from the current slot. Across the field sync segment (832 symbols,
+longer than any look-back in the decoder) no decoder makes a step.
+
+Equalizer
+---------
+
+Let m index the equalizer outputs. y(m) is the estimate of the symbol of word
+m. The feed-forward line holds the samples of words up to m+4, so the filter
+has 9 T/2 taps of look-ahead:
+
+.. code-block:: text
+
+   F(m) = sum over p = 0..23 of  cA16[p] * xA[2m+9-p]  +  cB16[p] * xB[2m+9-p]
+   B(m) = sum over k = 1..K  of  b16[k]  * 2*f(m-k)
+   y(m) = sat_12((F(m) - B(m) + 4096) >>> 13)
+
+where ``c16 = c >>> 4`` for each coefficient register, K is
+``FEEDBACK_TAPS``, and f(i) is the fed-back value of symbol i (defined below).
+
+The equalizer runs in every slot. Empty words carry zero samples, and an
+output whose word is empty is not decoded, adapts nothing and is not counted
+in ERROR_POWER. Before the first aligned word every line holds 0, because
+y = 0 lies on a decision boundary and its soft mean is 0. The first four
+outputs after alignment belong to empty words but already see the new
+samples through the look-ahead, so their soft means enter the feedback line.
+
+Initial coefficients (after core reset): cA[9] = cB[9] = 131072 (0.5), every
+other coefficient 0.
+
+Tap 1 of the feedback filter (b[1]) has its own multiplier in the recursion.
+Taps 0 to 23 of each branch and feedback taps 2 to K are shared over the lanes.
+
+Soft mapper
+~~~~~~~~~~~
+
+The soft mapper turns y into a soft mean d and a reliability r. With the
+MAPPER slope S (4 bits):
+
+.. code-block:: text
+
+   h = clamp(2 * floor(y / 128) + 1, -7, +7)        nearest level
+   t = y - 64 * h
+   if |h| == 7 and t * h > 0:                       beyond an outer level
+       g = 0, r = 63
+   else:
+       a = min(|t|, 64)
+       g = max(0, 16 - (((64 - a) * S) >> 3))
+       r = min(63, 64 - a)
+   d = 16 * h + (t >= 0 ? g : -g)
+
+For a sync symbol the mapper gives the known level instead: d = 16 times the
+known level (+80 or -80) and r = 63.
+
+Fed-back value
+~~~~~~~~~~~~~~
+
+The mapper's d is registered and passes an otherwise empty hold stage, whose
+output s(m) is the value fed back for tap 1 and entered into the feedback line.
+In revision A0, s(m) = d(m). In revision A1, s(m) = 0 when r(m) is below the
+MAPPER threshold (6 bits) and d(m) otherwise. The threshold and the comparison
+belong to A1 only. A0 stores the threshold in MAPPER and in the core's settings
+copy but does not use it.
+
+The fed-back value f(i) used by feedback tap k for output m (i = m - k) is:
+
+* for k <= 26: s(i).
+* for k >= 27: the decoder's posterior mean of symbol i when the decoder gives
+  one (see Decoder, Posterior means), else s(i).
+
+The posterior mean of symbol i is taken once, when it enters position 27, and
+then moves along the line.
+
+Error and adaptation
+~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   e(m) = clamp(4 * d(m) - y(m), -2047, +2047)
+
+The error uses the mapper's d, not the gated s of revision A1.
+
+For a valid symbol m with adaptation on (the settings of symbol m, see
+Settings), the update due to e(m) is applied after output m+2 and before
+output m+3, so output m+3 is the first to use it:
+
+.. code-block:: text
+
+   cA[p] += (e(m) * xA[2m+9-p]) >>> step_a          p = 0..23
+   cB[p] += (e(m) * xB[2m+9-p]) >>> step_b
+   b[k]  += ((-e(m)) * 2*f(m-k)) >>> step_feedback  k = 1..K
+
+Each update uses exactly the data value that the tap multiplied for y(m). The
+result is clamped to the 20-bit range. A clamp is a saturation event of that
+coefficient (used by revision A1's STATUS flag). Every tap, tap 1 included,
+can saturate.
+
+Error power
+~~~~~~~~~~~
+
+For each valid symbol, ERROR_POWER P (24 bits, unsigned) is updated with
+that symbol's error:
+
+.. code-block:: text
+
+   P = min(2^24 - 1, P - (P >> 6) + ((e * e) >> 4))
+
+Decoder
+-------
+
+Code
+~~~~
+
+The transmitter has the structure of the 8-VSB trellis coder of ATSC A/53
+Part 2 (section on the trellis coder): twelve interleaved encoders, a precoder
+on X2, an uncoded Z1 = X1, a 4-state code that gives Z0, and the mapping
+level = 2 * (4 * Z2 + 2 * Z1 + Z0) - 7. The exact state update used here is
+the following. Encoder k keeps a state (s1, s0) and a precoder bit. For a data
+symbol of encoder k with input bits (x2, x1):
+
+.. code-block:: text
+
+   z2 = x2 xor previous z2 of encoder k       precoder
+   z1 = x1
+   z0 = s0
+   next state: s1 = s0 xor x1, s0 = s1
+
+States are numbered S = 2 * s1 + s0. All encoder states and precoder bits start
+at 0. The encoders keep their state over sync symbols and the field sync
+segment.
+
+Each next state S' = (s1', s0') has two predecessors, P_j = 2 * s0' + j for
+j = 0, 1, reached with x1 = s1' xor j and coset c = 2 * x1 + j. Coset c holds
+the levels 2c - 7 (z2 = 0) and 2c + 1 (z2 = 1).
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+For each data symbol, with q = sat_8(y >>> 3):
+
+.. code-block:: text
+
+   for coset c = 0..3:
+       d0 = |q - 8 * (2c - 7)|,  d1 = |q - 8 * (2c + 1)|
+       bm[c] = min(d0, d1)
+       z2[c] = (d1 < d0)
+       par[c] = min(255, |d0 - d1|)
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+Decoder k keeps four path metrics PM[S] (10 bits, unsigned, reset 0). A data
+symbol of decoder k makes one step:
+
+.. code-block:: text
+
+   for S' = 0..3:
+       cand[j] = PM[P_j] + bm[c_j]              j = 0, 1
+       j* = (cand[1] < cand[0]) ? 1 : 0
+       new[S'] = cand[j*]
+       survivor[S'] = (j*, z2[c_j*])
+       rel[S'] = min(255, |cand[0] - cand[1]|, par[c_j*])
+   PM[S'] = min(1023, new[S'] - min over S' of new)
+
+The survivor and rel of each state are kept for the step. The steps of a
+decoder are numbered; step(n) is the step made by data symbol n.
+
+Traceback
+~~~~~~~~~
+
+The best state of a decoder is the state with the smallest path metric after
+its latest step (the lowest index on a tie). Tracing back one step from state
+S' at a step with survivor (j, z2) gives the state 2 * s0' + j before that
+step. The branch of a step at state S' gives x1 = s1' xor j, z0 = j,
+z1 = x1 and the level 2 * (4 * z2 + 2 * z1 + z0) - 7.
+
+To find the branch of data symbol n (decoder k): start at decoder k's best
+state, trace back through the steps that decoder k made after step(n), which
+gives the state S_n after step(n), and take the survivor of step(n) at S_n.
+
+Posterior means
+~~~~~~~~~~~~~~~
+
+After the output y(n+24) has been handled by the decoder (its step made if it
+is a data symbol), the decoder gives a posterior mean for symbol n if n is a
+data symbol and its decoder has made one or two steps after step(n). It finds
+the branch of n as above, takes rel(n) = rel of step(n) at S_n, and gives:
+
+.. code-block:: text
+
+   mean = (16 * level * min(rel(n), 32)) >>> 5
+
+Otherwise (n not a data symbol, or no step after step(n)) the decoder gives no
+mean and the feedback line keeps s(n).
+
+Decisions
+~~~~~~~~~
+
+After the output y(n+288) has been handled, the decoder decides symbol n. For
+a data symbol it finds the branch of n as above (through the 0 to 24 steps
+decoder k made after step(n)) and gives:
+
+.. code-block:: text
+
+   x1 = s1' xor j
+   x2 = z2 xor previous decided z2 of decoder k       (that z2 is then replaced)
+
+The decided z2 of every decoder starts at 0.
+
+Output
+~~~~~~
+
+Every valid, locked symbol n leaves on the ``be_`` ports exactly L = 290 slots
+after its equalizer output: ``be_valid`` is 1 for one cycle, with ``be_bits`` =
+{x2, x1} for a data symbol and 00 otherwise, ``be_segment_sync`` = 1 for
+p < 4 and ``be_field_sync`` = 1 for every symbol of the field sync segment.
+Symbols that are not valid, or not locked, produce no ``be_valid``.
+
+Branch alignment
+----------------
+
+Write side
+~~~~~~~~~~
+
+While the core is out of reset and CONTROL.run is 1, every cycle with
+``fe_valid`` = 1 (as registered at the ports) delivers one T/2 sample per
+branch, with its sync flags. The front end asserts ``fe_valid`` at most once
+in 3 cycles and, on average, exactly twice per slot. A segment sync flag marks
+the on-time sample of the first symbol of a segment. A field sync flag is set
+together with the segment sync flag on the first symbol of the field sync
+segment.
+
+Samples are numbered w = 0, 1, 2 ... from reset in one count for both branches,
+and stored in each branch's ring (256 words of two samples, sample w at word
+w >> 1).
+
+For branch A the write side also keeps the segment number modulo 3 (0 at a
+field sync flag, plus 1 at every other segment sync flag) and whether a field
+sync has been seen since reset. Both are stored with each sync sample.
+
+Skew
+~~~~
+
+t_A and t_B are the sample numbers of the latest segment sync flag of each
+branch. The measured skew is
+
+.. code-block:: text
+
+   s = t_B - t_A, brought into -832 to +831 by adding or subtracting 1664
+
+in T/2 samples (B late is positive). It is valid once both branches have
+shown a segment sync since reset or restart. MEASURED_SKEW reads it.
+
+The skew in use is the measured one when CONTROL.auto_align is 1, and
+SKEW.value otherwise. With SKEW.hold = 1 (and auto_align = 1) the skew
+measured when alignment was reached is kept until alignment is dropped.
+
+Read side
+~~~~~~~~~
+
+With skew s and A's sync sample t_A, the branch delays (in T/2 samples) are
+
+.. code-block:: text
+
+   d_A = max(s, 0) + ((t_A - max(s, 0)) mod 2)
+   d_B = d_A - s
+
+and output word r contains samples 2r - d_A and 2r + 1 - d_A of branch A, and
+2r - d_B and 2r + 1 - d_B of branch B. A's sync sample is the on-time sample of
+word r0 = (t_A + d_A) / 2.
+
+Alignment starts at the first segment sync of branch A written while the skew
+is known (auto: valid and within 500; manual: always), once |s| <= 500. The
+aligner then waits until word r0 + 2 is complete (every sample it needs
+written), checked at phase 0 of each slot, and presents word r0 in the next
+slot, word r0 + 1 in the slot after, and so on, one word per slot. Once
+aligned, STATUS.aligned is 1.
+
+Alignment is dropped, and the aligner presents empty words until it aligns
+again, when:
+
+* the word due at a slot is not complete (underflow, a sticky STATUS flag),
+* a needed sample has been overwritten, or |s| > 500 (overflow, sticky),
+* the skew in use changes (a new measurement with hold = 0, or a SKEW write
+  with auto_align = 0),
+* CONTROL.restart is written with 1, or CONTROL.run is 0.
+
+The tag of output word r follows from branch A's flags: at A's sync sample the
+position p is 0 and the segment number mod 3, field segment and locked are
+taken from the ring. Otherwise p counts on, and at p = 832 without a sync
+flag the position wraps to 0 with the segment number mod 3 incremented and
+field segment cleared.
+
+Settings
+--------
+
+The core works from its own copy of adapt, the three step shifts, the slope
+and the threshold. The copy is taken at every empty slot and at every symbol
+with p = 0, at the equalizer output, and applies from that symbol on (its
+mapper, its error and its update). A register write therefore takes effect at
+the next segment start. The skew settings apply to the aligner directly.
+
+Slot timing
+-----------
+
+A slot counter gives the phase 0 to 12 of each slot. The units keep this
+schedule (slot S presents word j = m + 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - when
+     - what
+   * - slot S, phases 0 to 12
+     - the aligner presents word j and its tag (registered)
+   * - end of phase 12 of slot S
+     - the feed-forward lines shift word j in; the feedback line shifts (position 2 takes s(m-2), position 27 takes the decoder's mean of m-27 or keeps s(m-27))
+   * - slot S+1, phases 0 to 11
+     - the lanes sweep the taps of output m (feedback lanes in descending tap order) and apply the update due to e(m-2)
+   * - slot S+2, phase 4
+     - y(m) and its tag are registered and strobed to the decoder; the mapper, hold stage and tap-1 product follow, s(m) is ready for the shift at the end of slot S+2
+   * - slot S+2 and S+3
+     - e(m) is ready for the sweep of slot S+3 (output m+2)
+   * - slot S+2+L, phase 4
+     - symbol m leaves on the ``be_`` ports
+
+The feedback loop from y(m) through the mapper and the hold stage to the tap-1
+product and into y(m+1) must close within one slot.
+
+Internal interfaces
+-------------------
+
+The units meet at these signals (clk domain unless marked):
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+   * - slot_timer
+     - every core unit
+     - ``slot_phase[3:0]`` (0 to 12), ``axi_edge`` (1 in the clk cycle that ends on an ``axi_clk`` edge)
+   * - branch_align
+     - equalizer
+     - ``word_a[19:0]``, ``word_b[19:0]`` (on-time sample in [9:0]), ``word_tag`` (valid, locked, sync, field segment, data, p[9:0], decoder[3:0]), stable through slot S
+   * - feedback_loop
+     - trellis_decoder
+     - ``eq_strobe`` (phase 4), ``eq_y[11:0]``, ``eq_tag``
+   * - trellis_decoder
+     - equalizer
+     - ``post_use``, ``post_mean[7:0]`` for symbol n, valid at the end of phase 12 of the slot after the one in which y(n+24) was strobed (21 cycles after that strobe)
+   * - trellis_decoder
+     - decision_output
+     - decisions with their tags, in symbol order
+   * - axi_regs (axi_clk)
+     - core
+     - settings as static values; ``restart_request``, ``coef_index_write``, ``status_capture`` held for one axi_clk cycle and acted on only when ``axi_edge`` is 1; ``axi_toggle``
+   * - core
+     - axi_regs
+     - ``core_in_reset``, STATUS flags, measured skew, error power, ``coef_snapshot[19:0]``, ``coef_ready``
+
+Registers and ports are specified in the interface description (Vauxite-TEQ
+interface).
+
+Resets
+------
+
+``rst_n`` resets the core (every flop on ``clk``: aligner, lines, coefficients
+to their initial values, decoder, output, STATUS flags). ``axi_rst_n`` resets
+the register file on ``axi_clk`` only. Each reset is asserted and released
+through a two-flop synchronizer in its own domain, so it takes effect two
+edges of its clock after the port changes. ``test_mode`` bypasses both
+synchronizers.
+
+Minimum lengths: ``rst_n`` low for 4 ``clk`` cycles, ``axi_rst_n`` low for 3
+``axi_clk`` cycles, with both clocks running.
