@@ -148,7 +148,7 @@ Registers
    * - 0x04
      - STEP
      - RW
-     - [3:0] step_a (9), [7:4] step_b (9), [11:8] step_feedback (9): LMS step shifts
+     - [3:0] step_a (9), [7:4] step_b (9), [11:8] step_feedback (9): LMS step shifts, 0 to 15
    * - 0x08
      - SKEW
      - RW

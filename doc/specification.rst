@@ -88,7 +88,8 @@ under Branch alignment:
 
 From the tag follow the symbol classes used below:
 
-* A sync symbol has p < 4. Its known level is +5, -5, -5, +5 for p = 0 to 3.
+* A sync symbol is a valid word with p < 4, locked or not. Its known level is
+  +5, -5, -5, +5 for p = 0 to 3.
 * A data symbol is valid, locked, not in the field sync segment, and has p >= 4.
   It belongs to decoder k.
 * Every other valid symbol (the rest of the field sync segment, or any symbol
@@ -186,12 +187,18 @@ output m+3, so output m+3 is the first to use it:
 
 .. code-block:: text
 
-   cA[p] += (e(m) * xA[2m+9-p]) >>> step_a          p = 0..23
-   cB[p] += (e(m) * xB[2m+9-p]) >>> step_b
-   b[k]  += ((-e(m)) * 2*f(m-k)) >>> step_feedback  k = 1..K
+   cA[p] += round(e(m) * xA[2m+9-p], step_a)          p = 0..23
+   cB[p] += round(e(m) * xB[2m+9-p], step_b)
+   b[k]  += round((-e(m)) * 2*f(m-k), step_feedback)  k = 1..K
+
+   round(v, n) = (v + 2^(n-1)) >>> n  for n > 0,  v  for n = 0
 
 Each update uses exactly the data value that the tap multiplied for y(m). The
-result is clamped to the 20-bit range. A clamp is a saturation event of that
+update is rounded to nearest. A plain arithmetic shift would lower every
+coefficient by half an LSB on average at each update, and over a field that
+bias moves the coefficients along a direction that the error does not pull
+back (feed-forward post-cursor taps against the near feedback taps), until the
+decisions fail. The result is clamped to the 20-bit range. A clamp is a saturation event of that
 coefficient (used by revision A1's STATUS flag). Every tap, tap 1 included,
 can saturate.
 
@@ -336,7 +343,8 @@ w >> 1).
 
 For branch A the write side also keeps the segment number modulo 3 (0 at a
 field sync flag, plus 1 at every other segment sync flag) and whether a field
-sync has been seen since reset. Both are stored with each sync sample.
+sync has been seen since reset, the field sync sample itself included. Both
+are stored with each sync sample.
 
 Skew
 ~~~~
@@ -369,8 +377,12 @@ and output word r contains samples 2r - d_A and 2r + 1 - d_A of branch A, and
 2r - d_B and 2r + 1 - d_B of branch B. A's sync sample is the on-time sample of
 word r0 = (t_A + d_A) / 2.
 
-Alignment starts at the first segment sync of branch A written while the skew
-is known (auto: valid and within 500; manual: always), once |s| <= 500. The
+Alignment starts at the first segment sync of branch A at which the skew is
+known and |s| <= 500. In auto mode the skew is known at an A sync sample when
+both branches have shown a segment sync at an earlier sample, and the value
+used is the one measured before that sample, so the earliest alignment is at
+A's second sync. In manual mode it is always known. A manual skew must not
+point at samples before sample 0. The
 aligner then waits until word r0 + 2 is complete (every sample it needs
 written), checked at phase 0 of each slot, and presents word r0 in the next
 slot, word r0 + 1 in the slot after, and so on, one word per slot. Once
@@ -385,11 +397,14 @@ again, when:
   with auto_align = 0),
 * CONTROL.restart is written with 1, or CONTROL.run is 0.
 
+When the stream ends, the words after the last complete one are empty.
+
 The tag of output word r follows from branch A's flags: at A's sync sample the
 position p is 0 and the segment number mod 3, field segment and locked are
 taken from the ring. Otherwise p counts on, and at p = 832 without a sync
 flag the position wraps to 0 with the segment number mod 3 incremented and
-field segment cleared.
+field segment cleared. Only a flag on the on-time sample of an output word
+counts. A flag on its late sample is ignored.
 
 Settings
 --------

@@ -1,0 +1,139 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work began, by reviewers who
+had only the requirements and the plan. A second review of the plan later
+added cases 11 to 15. Each row gives the failing case as it was shown, its
+severity, the fix, and the test or run that covers it. The bench runs named
+here are those of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A decoder mean for symbol n reached feedback position 27 only 11 to 22
+       cycles after y(n+24), and tap 2 was loaded before the mapper had its
+       value, because the next sweep started before y(n) left the mapper.
+     - serious
+     - P(m) is due only at the final subtraction. The slot timing is fixed in
+       the specification, feedback lanes sweep in descending tap order
+       (tap 27 in cycle 10 of lane 6), y goes straight to the decoder, and
+       the decoder has 21 cycles from the strobe of y(n+24) to the line shift.
+     - bench ``adapt`` and ``workload``: every feedback coefficient beyond
+       tap 26 is compared with the model, which uses the means at position 27
+   * - 2
+     - Branch A tap 24 while adapting: the sample it used has moved 4 T/2
+       positions down, out of the lane's data mux, and taps 25 and 26 would
+       pick up decoder means in place of the mapper values they used.
+     - serious
+     - A second data mux per lane for the update operand, 4 tail positions
+       per branch and 2 on the feedback line, and a copy of the mapper values
+       for taps 25 and 26.
+     - bench ``adapt``: every coefficient compared with the model after
+       adaptation with all three step sizes non-zero
+   * - 3
+     - ``axi_rst_n`` falling at an arbitrary point of a ``clk`` cycle changed
+       register fields between core edges and could leave a mixed SKEW value
+       or a metastable clock-gate enable.
+     - serious
+     - Each reset is asserted and released through its synchronizer in its
+       own domain. Only ``test_mode`` bypasses the synchronizers. Minimum
+       lengths are in the interface description.
+     - bench ``resets``
+   * - 4
+     - A1 change 1 through spare cells spread about 120 um apart needed 3.1
+       to 3.9 ns against a 2 ns reserve.
+     - serious
+     - A0 has a logic-free hold stage after the mapper with at least 4.5 ns
+       of setup slack. The core's copy of the threshold sits beside the
+       mapper, with extra spare groups there. The change is tried as an ECO
+       on the routed A0 database.
+     - placed timing of the hold stage; trial ECO run (not yet run)
+   * - 5
+     - A stage designed to 6.6 ns arrived at 7.4 ns because the scan flop's
+       clock-to-output and setup were not counted.
+     - serious
+     - The logic budget between flops is 5.8 ns.
+     - placed timing at the slow corner
+   * - 6
+     - An event on the core edge that loads a STATUS read was cleared unread.
+     - minor
+     - Superseded by case 15.
+     - bench ``status``
+   * - 7
+     - A COEF_DATA read right after a COEF_INDEX write returned the old tap
+       in 7 of 13 phases, tap 1 never appeared on a lane mux, and a read
+       during core reset waited for ever.
+     - minor
+     - The read waits for a snapshot taken after the last index write, tap 1
+       is captured from the recursion, and a read during core reset returns
+       0 at once.
+     - bench ``coef``
+   * - 8
+     - At a skew of 255 symbols the write of symbol w+1 landed on the word
+       that the read of w-255 still needed.
+     - minor
+     - The skew is limited to 500 T/2 samples (250 symbols). Beyond it the
+       aligner sets overflow and does not align.
+     - bench ``skew`` at 0, 500 and 501 samples, odd and negative skews, and
+       a change in mid-stream
+   * - 9
+     - 145 spare groups of 165 um2 came to 3.03% of the cell area.
+     - minor
+     - Distance is measured centre to centre, the group is 152 um2, and
+       about 140 groups give 2.7%.
+     - spare-cell check on the placed design
+   * - 10
+     - The macros' input hold times of 0.8 to 1.4 ns at the slow corner were
+       not budgeted.
+     - minor
+     - About 300 delay cells are budgeted along the macro pin edges.
+     - hold at the slow and fast corners (after clock tree, not yet run)
+   * - 11
+     - In slot 0 of a field the slot count selects decoder 0, but the symbol
+       288 slots earlier belongs to decoder 4, because a field is 4 modulo
+       12. The last 288 symbols of each field were traced through another
+       decoder's survivors.
+     - serious
+     - The decoder index is carried in each symbol's tag and stored with it
+       in the soft-input ring. The means and the traceback use the stored
+       index, never the current slot's.
+     - bench ``sync`` (short fields that cross several field boundaries,
+       bit-exact against the model)
+   * - 12
+     - With ``s_axi_rready`` registered before use, a master that holds it
+       high saw ``rvalid`` for a second cycle and took two responses for one
+       read. ``s_axi_bready`` had the same fault.
+     - serious
+     - ``s_axi_rready`` and ``s_axi_bready`` drive the next state of the
+       response flops directly. The 7.2 ns input budget leaves about 6.5 ns
+       for it.
+     - bench ``registers``, with ``rready`` held high and with it dropped
+   * - 13
+     - A COEF_DATA read with COEF_INDEX = 200 never got a snapshot, so
+       ``rvalid`` never rose and the bus hung.
+     - serious
+     - An index without a coefficient (48 + ``FEEDBACK_TAPS`` and above)
+       returns 0 at once.
+     - bench ``registers`` at the first invalid index and at 255
+   * - 14
+     - A channel with a strong echo one symbol late saturated feedback tap 1,
+       which has no lane, so the A1 flag built from the 12 lane pulses never
+       rose.
+     - serious
+     - Tap 1 has its own saturation pulse in A0, kept for A1, which ORs all
+       13 pulses.
+     - bench ``saturation`` (tap 1 alone); A1 sign-off
+   * - 15
+     - A flag already 1 and read as 1 was cleared by the read's later clear
+       although a second event had come after the read's sample.
+     - serious
+     - Each sticky flag is cleared on the same ``clk`` edge that loads it
+       into the read data, and an event on that edge wins.
+     - bench ``status``, events in every cycle around a read

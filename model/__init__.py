@@ -1,0 +1,1 @@
+# Vauxite-TEQ reference model
