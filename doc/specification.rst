@@ -148,7 +148,10 @@ MAPPER slope S (4 bits):
        a = min(|t|, 64)
        g = max(0, 16 - (((64 - a) * S) >> 3))
        r = min(63, 64 - a)
-   d = 16 * h + (t >= 0 ? g : -g)
+   d = min(127, 16 * h + (t >= 0 ? g : -g))
+
+The limit at 127 acts only at y = 448 with a slope of 0, where d would be
+128 and leave the 8-bit range.
 
 For a sync symbol the mapper gives the known level instead: d = 16 times the
 known level (+80 or -80) and r = 63.

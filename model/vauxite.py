@@ -130,7 +130,7 @@ def soft_map(y, slope):
     distance = min(abs(offset), 64)
     spread = max(0, 16 - (((64 - distance) * slope) >> 3))
     reliability = min(63, 64 - distance)
-    mean = 16 * nearest + (spread if offset >= 0 else -spread)
+    mean = min(127, 16 * nearest + (spread if offset >= 0 else -spread))
     return mean, reliability
 
 
