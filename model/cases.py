@@ -361,7 +361,7 @@ def main(arguments=None):
     parser.add_argument("--out", type=Path, default=Path("tests/cases"))
     parser.add_argument("--check", action="store_true")
     parser.add_argument("--case", action="append", choices=sorted(CASES))
-    parser.add_argument("--feedback-taps", type=int, default=96)
+    parser.add_argument("--feedback-taps", type=int, default=64)
     parser.add_argument("--trace", type=Path, help="folder for per-output equalizer traces")
     options = parser.parse_args(arguments)
     names = options.case or list(CASES)

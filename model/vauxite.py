@@ -240,7 +240,7 @@ def aligned_samples(samples, delay, alignment, before, after):
 
 class Receiver:
 
-    def __init__(self, feedback_taps=96, revision="A0"):
+    def __init__(self, feedback_taps=64, revision="A0"):
         if revision not in ("A0", "A1"):
             raise ValueError(f"unknown revision {revision}")
         self.feedback_taps = feedback_taps
