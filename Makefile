@@ -1,0 +1,43 @@
+# Vauxite-TEQ build
+
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+CONFIG := signoff/vauxite.toml
+RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SRAM_MODELS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*_256x*_c2_bm_bist.v)
+
+.PHONY: all cases cases-check model-test lint bench function early clean
+
+all: place
+
+# Reference model and test cases
+cases:
+	$(PYTHON) -m model.cases --out tests/cases
+
+cases-check:
+	$(PYTHON) -m model.cases --check
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# RTL lint
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module vauxite $(RTL_FILES)
+
+# Sign-off groups that need only the sources
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Constraints and taps on the placed database
+early:
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+include flow/flow.mk
+
+FLOW_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/vauxite/base
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,85 @@
+# Vauxite-TEQ flow settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = vauxite
+export DESIGN_NICKNAME = vauxite
+export PLATFORM = ihp-sg13g2
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+export NUM_CORES ?= 8
+export SKIP_REPORT_METRICS = 1
+
+# Design and constraints
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+export SDC_FILE = $(CONSTRAINTS_DIR)/vauxite_flow.sdc
+
+# SRAM views from the kit
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Map at the slow corner, repair at slow and fast
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export POST_SYNTH_TCL = $(FLOW_DIR)/sdc_checks.tcl
+
+# Floorplan: core sized from the synthesized area
+export TARGET_UTILIZATION = 0.53
+export TARGET_ASPECT = 1.6
+export GROWTH_AFTER_SYNTHESIS = 0.18
+export SPARE_SHARE = 0.027
+export DIE_MARGIN = 10.0
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/core_size.tcl
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# Floorplan: macro rows, keep-outs and grid
+export MACRO_HALO = 10.0
+export MACRO_SOUTH_ORIENT = MX
+export MACRO_NORTH_ORIENT = R0
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/macro_checks.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_checks.tcl
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.10
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/after_detail_place.tcl
+
+# Placement: spare groups
+export SPARE_REACH = 80.0
+export SPARE_MIX = sg13g2_sdfrbpq_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+  sg13g2_inv_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_xor2_1
+export SPARE_TIE = sg13g2_tielo L_LO
+export SPARE_EXTRA = *u_mapper*:3 *u_status*:2
+
+# Placement: scan chains
+export SCAN_CHAINS = 8
+export ASYNC_INPUTS = rst_n axi_rst_n
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl

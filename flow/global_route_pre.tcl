@@ -1,0 +1,6 @@
+# Global routing capacity
+
+# Leave most of Metal2 and Metal3 to pin access
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
