@@ -32,9 +32,10 @@ here are those of the top-level testbench (``+test=NAME``).
        positions down, out of the lane's data mux, and taps 25 and 26 would
        pick up decoder means in place of the mapper values they used.
      - serious
-     - A second data mux per lane for the update operand, 4 tail positions
-       per branch and 2 on the feedback line, and a copy of the mapper values
-       for taps 25 and 26.
+     - A second data mux per lane for the update operand. It selects two
+       cycles ahead and reads the line before the slot's shift in cycles 0
+       and 1, so each branch line carries 2 tail positions, and only tap 26
+       keeps a copy of the mapper value it used.
      - bench ``adapt``: every coefficient compared with the model after
        adaptation with all three step sizes non-zero
    * - 3

@@ -92,7 +92,7 @@ and ``s_axi_bready`` (see AXI4-Lite). Every output comes from a flop.
      - in, out
      - 8
      -
-     - eight scan chains
+     - eight scan chains, chains 0 to 6 on ``clk`` and chain 7 on ``axi_clk``
 
 Front end
 ~~~~~~~~~
@@ -122,8 +122,9 @@ It waits for both the address and the data of a write before it asserts
 until ``bready`` or ``rready`` is seen high, and these two inputs drive the
 next state of their response flops directly. Otherwise a master that holds
 ``rready`` high would see ``rvalid`` for a second cycle. ``bresp`` and
-``rresp`` are always OKAY. Reads of unused addresses return 0, writes to them
-are ignored, and ``wstrb`` selects the bytes written.
+``rresp`` are always OKAY. All 8 address bits are decoded. Reads of unused
+addresses (0x01 to 0x03 included) return 0, writes to them are ignored, and
+``wstrb`` selects the bytes written.
 
 A read returns the register's value at the edge on which the read data is
 loaded, one ``axi_clk`` cycle after the read address handshake (longer only

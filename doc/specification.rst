@@ -391,6 +391,10 @@ written), checked at phase 0 of each slot, and presents word r0 in the next
 slot, word r0 + 1 in the slot after, and so on, one word per slot. Once
 aligned, STATUS.aligned is 1.
 
+A word is complete at a check when every sample it needs had its
+``fe_valid`` registered in a cycle before that phase 0. The start check and the
+underflow check both run at phase 0 of the slot before the word is presented.
+
 Alignment is dropped, and the aligner presents empty words until it aligns
 again, when:
 
@@ -399,6 +403,12 @@ again, when:
 * the skew in use changes (a new measurement with hold = 0, or a SKEW write
   with auto_align = 0),
 * CONTROL.restart is written with 1, or CONTROL.run is 0.
+
+Overflow is flagged in every cycle in which the skew in use is known and
+beyond 500, and when sample 2r - D + 512 arrives before word r is presented (D
+being the longer branch delay). While run is 0, samples are neither counted
+nor stored and the skew measurement keeps its value. A restart clears the skew
+measurement but keeps the sample count, the segment number and the lock.
 
 When the stream ends, the words after the last complete one are empty.
 
