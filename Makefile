@@ -39,5 +39,13 @@ include flow/flow.mk
 
 FLOW_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/vauxite/base
 
+include scripts/checks.mk
+
+# Full sign-off: layout to GDS, the command in every group, then the project's own checks
+.PHONY: signoff
+signoff: finish
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/vauxite; status=$$?; \
+	$(MAKE) --no-print-directory checks && exit $$status
+
 clean:
 	rm -rf build/flow build/signoff

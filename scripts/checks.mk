@@ -1,0 +1,93 @@
+# Own sign-off checks
+
+CHECKS_BUILD ?= build/checks
+CHECKS_RESULTS ?= $(or $(FLOW_RESULTS),build/flow/results/ihp-sg13g2/vauxite/base)
+CHECKS_REPORTS ?= $(subst /results/,/reports/,$(CHECKS_RESULTS))
+CHECKS_DATABASE ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+LATENCY_A0_RUNS ?= build/signoff/vauxite/bench
+LATENCY_A1_RUNS ?= build/signoff/vauxite_a1/bench
+CHECK_CASES = tests/cases/checks
+
+# The block is closed flat as one level, so flat timing across a hierarchy has no check of its own
+OWN_CHECKS = scan-shift x-after-reset targets latency-equal clock-slew
+OWN_DETECTS = $(addsuffix -detects,$(OWN_CHECKS))
+
+export CHECKS_BUILD
+
+.PHONY: checks own-checks own-checks-detects $(OWN_CHECKS) $(OWN_DETECTS)
+
+checks:
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks; status=$$?; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks-detects && exit $$status
+
+# Run every check, so that one failure does not hide the others
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own checks: PASS"
+
+own-checks-detects:
+	@failed=""; \
+	for check in $(OWN_DETECTS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks on bad inputs: FAIL:$$failed"; exit 1; fi; \
+	echo "own checks on bad inputs: PASS"
+
+# Scan shift through every chain of the final netlist, or of the latest database until routing
+scan-shift:
+	FLOW_RESULTS=$(CHECKS_RESULTS) FLOW_REPORTS=$(CHECKS_REPORTS) scripts/scan_shift.sh
+
+# Four-state simulation of the RTL through both resets
+x-after-reset:
+	scripts/x_after_reset.sh
+
+# Outline, clock tree and spare targets
+targets:
+	@[ -n "$(CHECKS_DATABASE)" ] || { echo "targets: FAIL, no database in $(CHECKS_RESULTS)"; exit 1; }
+	scripts/check_targets.sh $(CHECKS_DATABASE)
+
+# Decision latency of A0 and A1 from their bench runs
+latency-equal:
+	scripts/latency_equal.sh $(LATENCY_A0_RUNS) $(LATENCY_A1_RUNS)
+
+# Clock tree slew, only where the SDC limits it
+clock-slew:
+	@[ -n "$(CHECKS_DATABASE)" ] || { echo "clock-slew: FAIL, no database in $(CHECKS_RESULTS)"; exit 1; }
+	scripts/check_clock_slew.sh $(CHECKS_DATABASE) constraints
+
+# Each target below passes only when its check rejects a bad input
+scan-shift-detects:
+	@mkdir -p $(CHECKS_BUILD)
+	! FLOW_RESULTS=$(CHECKS_RESULTS) FLOW_REPORTS=$(CHECKS_REPORTS) \
+	  scripts/scan_shift.sh $(CHECK_CASES)/scan_shift_enable_tied.tcl > $(CHECKS_BUILD)/scan_shift_detects.log 2>&1
+	grep -E "^scan-shift: chain 3 .* bits wrong" $(CHECKS_BUILD)/scan_shift_detects.log
+
+x-after-reset-detects:
+	@mkdir -p $(CHECKS_BUILD)
+	! scripts/x_after_reset.sh $(CHECK_CASES)/x_after_reset_held_valid.patch > $(CHECKS_BUILD)/x_after_reset_detects.log 2>&1
+	grep "^x-after-reset: be_valid is X or Z" $(CHECKS_BUILD)/x_after_reset_detects.log
+
+targets-detects:
+	@mkdir -p $(CHECKS_BUILD)
+	@[ -n "$(CHECKS_DATABASE)" ] || { echo "targets-detects: FAIL, no database in $(CHECKS_RESULTS)"; exit 1; }
+	! scripts/check_targets.sh $(CHECKS_DATABASE) $(CHECK_CASES)/targets_west_spares_removed.tcl \
+	  > $(CHECKS_BUILD)/targets_detects.log 2>&1
+	grep -E "FAIL +[1-9][0-9]* of [0-9]+ functional flops beyond" $(CHECKS_BUILD)/targets_detects.log
+
+latency-equal-detects:
+	@mkdir -p $(CHECKS_BUILD)
+	! LATENCY_REPORT=$(CHECKS_BUILD)/latency_equal_detects.txt \
+	  scripts/latency_equal.sh $(CHECK_CASES)/latency_a0 $(CHECK_CASES)/latency_a1_longer \
+	  > $(CHECKS_BUILD)/latency_equal_detects.log 2>&1
+	grep "^latency-equal: A0 and A1 differ" $(CHECKS_BUILD)/latency_equal_detects.log
+
+# The bad input adds a clock-path limit to a copy of the constraints
+clock-slew-detects:
+	@[ -n "$(CHECKS_DATABASE)" ] || { echo "clock-slew-detects: FAIL, no database in $(CHECKS_RESULTS)"; exit 1; }
+	rm -rf $(CHECKS_BUILD)/clock_slew_case
+	mkdir -p $(CHECKS_BUILD)/clock_slew_case
+	cp -r constraints $(CHECKS_BUILD)/clock_slew_case/
+	cat $(CHECK_CASES)/clock_slew_limit.sdc >> $(CHECKS_BUILD)/clock_slew_case/constraints/vauxite_common.sdc
+	! scripts/check_clock_slew.sh $(CHECKS_DATABASE) $(CHECKS_BUILD)/clock_slew_case/constraints \
+	  > $(CHECKS_BUILD)/clock_slew_detects.log 2>&1
+	grep -E "^clock-slew: (func|shift) mode, (slow|fast) corner: [0-9]+ pins over their limit" $(CHECKS_BUILD)/clock_slew_detects.log
