@@ -75,15 +75,16 @@ here are those of the top-level testbench (``+test=NAME``).
      - The read waits for a snapshot taken after the last index write, tap 1
        is captured from the recursion, and a read during core reset returns
        0 at once.
-     - bench ``coef``
+     - bench ``adapt``: every tap read in each of the 13 slot phases, index
+       write and data read on the same edge, reads during core reset
    * - 8
      - At a skew of 255 symbols the write of symbol w+1 landed on the word
        that the read of w-255 still needed.
      - minor
      - The skew is limited to 500 T/2 samples (250 symbols). Beyond it the
        aligner sets overflow and does not align.
-     - bench ``skew`` at 0, 500 and 501 samples, odd and negative skews, and
-       a change in mid-stream
+     - bench ``skew`` at 0, 500 and 501 samples, odd and negative skews,
+       and ``skew +change`` for a change in mid-stream
    * - 9
      - 145 spare groups of 165 um2 came to 3.03% of the cell area.
      - minor
