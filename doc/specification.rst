@@ -13,8 +13,9 @@ equalizer output.
 The block runs on one core clock ``clk`` of 139.91 MHz, which is 13 times the
 10.762 Mbaud symbol rate. Every unit handles one symbol in each slot of 13
 cycles, so the throughput is one symbol per 13 cycles for any
-``FEEDBACK_TAPS`` (64 to 128, 96 by default). The register file runs on
-``axi_clk``, the core clock divided by 2 outside the block.
+``FEEDBACK_TAPS`` (64 to 128 are accepted; the block is built with 64). The
+register file runs on ``axi_clk``, the core clock divided by 2 outside the
+block.
 
 This document defines the function bit-exactly. The reference model in
 ``model/`` follows it, and the testbench compares the RTL with the model.
@@ -503,3 +504,81 @@ synchronizers.
 
 Minimum lengths: ``rst_n`` low for 4 ``clk`` cycles, ``axi_rst_n`` low for 3
 ``axi_clk`` cycles, with both clocks running.
+
+Size
+----
+
+The plan estimated about 31,000 cells at 96 feedback taps. The first
+synthesis gave 49,290 logic cells at 96 taps and 43,004 at 64, because every
+lane carries two multipliers (the tap product and the LMS update) and a
+saturating update path. ``FEEDBACK_TAPS`` is therefore 64, the value in the
+accepted range nearest the plan, and the planned size of the block is about
+43,000 logic cells, 6,900 flops and 140 clock gates. The record of that run
+is kept under ``runs/``.
+
+Floorplan
+---------
+
+The core is sized from the synthesized cell area A (after the scan flops are
+swapped in), grown by 18% for the clock tree and repair and by 2.7% for spare
+groups, plus the macro area M, at 53% utilization and an aspect of 1.6:
+
+.. code-block:: text
+
+   core area = (1.207 * A + M) / 0.53
+             = (1.207 * 794,589 + 406,551) / 0.53 um2 = 2.58 mm2
+   width     = sqrt(1.6 * core area) = 2030.40 um
+   height    = 1270.08 um
+
+The six macros line the north and south edges with their pins, which all lie
+on one long edge, facing the middle band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro (width x height, um)
+     - place
+     - orientation
+   * - ``u_align.u_align_a``
+     - 1P 256x32 (416.64 x 118.78)
+     - south-west corner
+     - MX
+   * - ``u_align.u_align_b``
+     - 1P 256x32
+     - north-west corner
+     - R0
+   * - ``u_decoder.u_soft_input_0``, ``u_decoder.u_survivor``
+     - 2P 256x16 (419.95 x 136.97), 2P 256x32 (702.83 x 136.97)
+     - south edge, east end
+     - MX
+   * - ``u_decoder.u_soft_input_1``, ``u_decoder.u_reliability``
+     - as above
+     - north edge, east end
+     - R0
+
+The middle band between the rows is about 996 um high at the east end and
+1,032 um at the west end, and the gap between the west and east macros on each
+edge is about 490 um. The data flows west to east along the band: the aligner
+beside its two rings and the ``fe_`` pins, the equalizer lanes in the west
+half with the recursion among them, the decoder in the east half between its
+four macros, and the output stage at the ``be_`` pins. The AXI pins and
+``axi_clk`` sit in the north gap above the register file, the clock, reset and
+test pins in the south gap. Over the macros only Metal5 carries signals,
+because the macros block Metal1 to Metal4.
+
+Clocking
+--------
+
+``clk`` has a period of 7.147 ns. ``axi_clk`` is generated outside the block
+from ``clk`` by a divider and rises with every second ``clk`` edge. All paths
+between the two clocks are timed within one core period, and the two trees
+are balanced to within 150 ps at the slow corner, so no synchronizer is
+needed between them. In shift mode both clocks run at 20 ns from the tester.
+
+A flop-to-flop stage has about 5.8 ns for logic and wires at the slow corner,
+from the period less the setup uncertainty (0.21 ns), the scan flop's
+clock-to-output (0.43 ns) and setup (0.36 ns), and the 5% late derate on the
+path. Every multiplier is pipelined to fit that. The feedback recursion from
+y(m) through the mapper, the hold stage and the tap-1 product into y(m+1)
+spans six registered stages of the 13-cycle slot.

@@ -5,7 +5,7 @@ import filecmp
 import sys
 import tempfile
 import time
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 import numpy as np
@@ -22,7 +22,7 @@ MILD_B = ((0, 1.0), (5, -0.1), (-1, 0.04))
 MULTIPATH_A = ((0, 1.0), (6, 0.25), (-2, 0.08))
 MULTIPATH_B = ((0, 1.0), (9, -0.2), (-1, 0.1))
 STRONG_ECHO = ((0, 1.0), (2, 0.7), (7, -0.3))
-ONE_SYMBOL_ECHO = ((0, 1.0), (2, 0.9))
+ONE_SYMBOL_ECHO = ((0, 1.0), (2, 1.0))
 
 
 @dataclass
@@ -32,6 +32,7 @@ class Case:
     control: int = 0x7
     skew: int = 0x0
     mapper: int = 0x4
+    samples: int = 0
     purpose: str = ""
 
     def writes(self):
@@ -68,9 +69,10 @@ CASES = {
                  channel_a=STRONG_ECHO, channel_b=MULTIPATH_B, snr_db=25.0),
         step=0x210, purpose="large steps, coefficients saturate"),
     "saturation_tap1": Case(
-        Scenario(seed=20, segments=3, segments_before=1, skew=5,
+        Scenario(seed=30, segments=3, segments_before=1, skew=5,
                  channel_a=ONE_SYMBOL_ECHO, channel_b=ONE_SYMBOL_ECHO, snr_db=30.0),
-        step=0x3BB, purpose="echo one symbol late, only feedback tap 1 saturates"),
+        step=0x2AA, samples=2466,
+        purpose="echo one symbol late, stream cut after feedback tap 1 saturates and before any other tap does"),
     "manualskew": Case(
         Scenario(seed=21, segments=5, segments_before=2, skew=-77,
                  channel_a=MILD_A, channel_b=MILD_B, snr_db=28.0),
@@ -169,10 +171,19 @@ def write_trace(path, trace):
     path.write_text("".join(lines))
 
 
+def cut(signal, samples):
+    per_sample = ("gaps", "samples_a", "samples_b", "segment_a", "field_a", "segment_b", "field_b")
+    return replace(signal, **{field: getattr(signal, field)[:samples] for field in per_sample})
+
+
 def generate(name, case, folder, feedback_taps, trace_folder=None):
     started = time.time()
     folder.mkdir(parents=True, exist_ok=True)
     signal = transmit(case.scenario)
+
+    # Cut the stream where the case needs it to end
+    if case.samples:
+        signal = cut(signal, case.samples)
     stream = Stream(signal.samples_a, signal.samples_b, signal.segment_a, signal.field_a,
                     signal.segment_b, signal.field_b)
     trace = [] if trace_folder else None

@@ -1,0 +1,68 @@
+# Vauxite-TEQ
+
+Vauxite-TEQ is the dual-antenna 8-VSB soft-feedback equalizer and trellis
+decoder of a mobile ATSC demodulator, in IHP SG13G2. It aligns two antenna
+branches on segment sync, sums two 24-tap fractionally spaced feed-forward
+filters, subtracts a 64-tap decision feedback filter fed by the equalizer's
+soft means and by the posterior means of twelve interleaved 4-state trellis
+decoders, and hands two decoded bits per symbol to the back end, 290 symbols
+after the equalizer output. It runs on one 139.91 MHz core clock, one symbol
+per 13 cycles, with a 32-bit AXI4-Lite register file on the divided clock.
+The block is closed flat with six SRAM macros and spare cells, for a later
+metal-only revision A1.
+
+![layout](runs/vauxite_layout.png)
+
+**Status: not signed off.** The design is placed at full size and the figures
+below come from the runs named in the table. Open items stand in
+`signoff/pending`.
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, slow corner, 5% OCV | 7.147 ns, setup uncertainty 0.21 ns | placed WNS -0.311 ns, TNS -1.035 ns | `make place`, runs/placement.rst |
+| throughput | one symbol per 13 cycles | 13,000 cycles per 1,000 symbols | bench `workload` |
+| latency, equalizer output to decoded bits | at most 297 symbols | 290 symbols | bench `workload` |
+| decoded bits | correct after lock | 0 wrong of 259,973 data symbols (full field, multipath, 25 dB) | bench `workload` |
+| size | about 31,000 cells | 43,004 logic cells at 64 feedback taps | runs/first_synthesis.rst |
+| outline | about 1.6:1, 53% | 2030.40 x 1270.08 um core, 1.599:1, 53.5% after the clock tree | `make checks` (targets) on the clock-tree database |
+| spare cells | 2 to 3% of cell area, a group within 80 um of every flop | 157 groups, 2.69%, farthest flop 77.3 um | `make checks` (targets) |
+| clock trees | balanced within 150 ps | clk 2.357 ns, axi_clk 2.454 ns, 96 ps apart | `make checks` (targets) |
+| scan | 8 chains, axi_clk flops alone | 7 chains of 988 to 989 on clk, 1 of 128 on axi_clk, all shift clean | `make checks` (scan-shift) |
+| hold, both corners | 50 ps uncertainty | not measured on a routed layout yet | |
+| static IR drop | 3% per rail | not measured yet | |
+| DRC, LVS | clean | not run yet | |
+
+## Using the repository
+
+The tools the project needs are on the machine: `signoff` (the sign-off
+command, installed at /usr/local/bin), OpenROAD-flow-scripts with OpenROAD and
+Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy and pytest.
+The only kit is IHP SG13G2 (`$PDK_ROOT/ihp-sg13g2`).
+
+| command | what it does |
+|---|---|
+| `bash .ci/run` | the test command: model tests, test cases, sign-off groups lock, design, bench and mutants, the flow through placement with its checks, and `signoff run --early` |
+| `make function` | `signoff run` on the RTL: bench and mutants |
+| `make place` | synthesis, floorplan, power grid, placement, spare cells and scan chains |
+| `make checks` | the project's own checks (scan shift, four-state reset, floorplan and clock targets, clock slew) and their bad-input tests |
+| `make signoff` | layout to GDS, the full `signoff run`, then `make checks` |
+| `make cases` | regenerates the test cases from the reference model |
+
+Build results go to `build/`, which you can make a link to a larger disk.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the bit-exact reference model and the case generator |
+| `tests/cases/` | generated test cases and the checks' bad inputs |
+| `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
+| `flow/` | flow settings and the floorplan, grid, placement, scan, spare, clock and routing scripts |
+| `scripts/` | the project's own sign-off checks |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table, run records, layout picture |
