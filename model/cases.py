@@ -61,9 +61,13 @@ CASES = {
                  channel_a=MILD_A, channel_b=MILD_B, snr_db=28.0),
         purpose="B late by 501 samples, never aligned"),
     "skewneg": Case(
-        Scenario(seed=16, segments=6, segments_before=2, preamble=300, skew=-123,
+        Scenario(seed=16, segments=6, segments_before=2, preamble=300, skew=-200,
                  channel_a=MILD_A, channel_b=MILD_B, snr_db=28.0),
-        purpose="B early by 123 samples"),
+        purpose="B early by 200 samples"),
+    "skewneg501": Case(
+        Scenario(seed=22, segments=4, segments_before=2, preamble=600, skew=-501,
+                 channel_a=MILD_A, channel_b=MILD_B, snr_db=28.0),
+        purpose="B early by 501 samples, never aligned"),
     "saturation": Case(
         Scenario(seed=17, segments=3, segments_before=1, skew=5,
                  channel_a=STRONG_ECHO, channel_b=MULTIPATH_B, snr_db=25.0),
