@@ -75,11 +75,35 @@ export ASYNC_INPUTS = rst_n axi_rst_n
 # The kit's fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+
+# Clock tree: wire estimate in kohm and pF per um
+# The resistance is the extraction rules' for a minimum-width Metal2 to Metal5 wire, the capacitance the platform's.
+export CLOCK_WIRE_RES = 0.44e-3
+export CLOCK_WIRE_CAP = 1.448e-4
+export PRE_CTS_TCL = $(FLOW_DIR)/before_cts.tcl
+export MACRO_CLOCK_REACH = 150.0
+export CLOCK_DELAY_BUFFER = sg13g2_buf_4
+
+# Clock tree: repair after the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
-# Routing
+# Global routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+
+# Global routing: antenna repair with a margin on the ratio, in place of the stock one
+export SKIP_ANTENNA_REPAIR = 1
+export ANTENNA_RATIO_MARGIN = 30
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
+
+# Fill and extraction
+# Decap cells break the kit's M1.b spacing, so only plain fill cells are used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+# ECO on the routed block
+export ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/cut_resistance.tcl

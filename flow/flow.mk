@@ -4,7 +4,7 @@ FLOW_CONFIG ?= $(abspath flow/config.mk)
 FLOW_WORK ?= $(abspath build/flow)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
 
-.PHONY: synth floorplan place floorplan-check floorplan-check-detects
+.PHONY: synth floorplan place cts grt route finish eco handoff power-sources floorplan-check floorplan-check-detects
 
 # Start again from synthesis when a constraint file changes, since the stock flow tracks only the top SDC
 $(FLOW_WORK)/constraints.stamp: $(wildcard constraints/*.sdc)
@@ -21,6 +21,61 @@ floorplan: $(FLOW_WORK)/constraints.stamp
 place: $(FLOW_WORK)/constraints.stamp
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/place_checks.tcl) RUN_LOG_NAME_STEM=3_6_place_checks
+
+# Start a stage again when one of its hooks changes
+$(FLOW_WORK)/cts.stamp: flow/before_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl flow/clock_balance.tcl
+	$(ORFS) clean_cts
+	mkdir -p $(FLOW_WORK)
+	touch $@
+
+$(FLOW_WORK)/route.stamp: flow/fastroute.tcl flow/global_route_pre.tcl flow/global_route_post.tcl
+	$(ORFS) clean_route
+	mkdir -p $(FLOW_WORK)
+	touch $@
+
+cts: $(FLOW_WORK)/constraints.stamp $(FLOW_WORK)/cts.stamp
+	$(ORFS) cts
+
+grt: cts $(FLOW_WORK)/route.stamp
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# Hold repair on the routed block, as a flow variant of its own
+FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/vauxite/base
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/vauxite/eco
+
+eco: finish
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_final.odb flow/eco_extract.tcl flow/eco_repair.tcl
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=6_0_eco_extract ECO_SOURCE=$(FINAL_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(FINAL_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# Hand-off views: GDS, abstract, netlist, constraints by mode, parasitics and timing models by corner
+HANDOFF ?= $(abspath build/handoff)
+
+handoff: eco
+	mkdir -p $(HANDOFF)
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/vauxite.gds
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_views HANDOFF_DIR=$(HANDOFF)
+	for mode in func shift; do \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_sdc_$$mode HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode || exit 1; \
+	done
+	for corner in slow typ fast; do \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/handoff_corner.tcl) RUN_LOG_NAME_STEM=handoff_$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner || exit 1; \
+	done
+	ls -l $(HANDOFF)
+
+# Feed points for the sign-off configuration's [power] table
+power-sources:
+	@POWER_ODB=$(ECO_RESULTS)/6_final.odb openroad -no_init -no_splash -exit scripts/power_sources.tcl
 
 floorplan-check:
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=floorplan_check

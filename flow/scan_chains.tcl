@@ -94,8 +94,10 @@ proc port_load_net {port} {
   if {[llength $loads] > 0} {
     error "Scan: $port already drives logic"
   }
-  set buffer [odb::dbInst_create $block $buffer_master ${port}_buffer]
-  set output [odb::dbNet_create $block ${port}_buffered]
+  # Keep brackets out of the new names, since parasitics and power tools escape them differently
+  set plain [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block $buffer_master ${plain}_buffer]
+  set output [odb::dbNet_create $block ${plain}_buffered]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
   set box [$bterm getBBox]
@@ -138,7 +140,7 @@ proc drive_port {port net} {
         odb::dbInst_destroy $tie
       }
     }
-    set buffer [odb::dbInst_create $block $buffer_master ${port}_buffer]
+    set buffer [odb::dbInst_create $block $buffer_master [string map {[ _ ] {}} $port]_buffer]
     [$buffer findITerm X] connect $port_net
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]

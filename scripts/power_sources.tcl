@@ -17,16 +17,16 @@ set lines {}
 for {set i 0} {$i < $count} {incr i} {
   lappend lines [expr {$first + $i * $pitch}]
 }
-puts stderr [format "Power sources: %d lines from y = %.1f to %.1f um" $count [lindex $lines 0] [lindex $lines end]]
+puts [format "# Power sources: %d lines from y = %.1f to %.1f um" $count [lindex $lines 0] [lindex $lines end]]
 
 # Crossings with the vertical straps of each supply net
-set table {}
+set table [dict create]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "Power sources: no net $net_name"
   }
-  set points {}
+  set points [dict create]
   foreach wire [$net getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
@@ -36,18 +36,25 @@ foreach net_name {VDD VSS} {
       set y1 [ord::dbu_to_microns [$box yMax]]
       foreach y $lines {
         if {$y >= $y0 && $y <= $y1} {
-          lappend points [format {["%s", %.2f, %.2f]} $layer_name $x $y]
+          dict lappend points [format %.2f $x] [format {["%s", %.2f, %.2f]} $layer_name $x $y]
         }
       }
     }
   }
-  if {[llength $points] == 0} {
+  if {[dict size $points] == 0} {
     error "Power sources: $net_name has no $layer_name strap across the lines"
   }
-  puts stderr "Power sources: $net_name has [llength $points] feed points"
-  lappend table "sources.$net_name = \[\n  [join [lsort -dictionary $points] ",\n  "],\n\]"
+  set count [tcl::mathop::+ {*}[lmap strap [dict values $points] {llength $strap}]]
+  puts "# Power sources: $net_name has $count feed points on [dict size $points] straps"
+  dict set table $net_name $points
 }
 
-# Print the table for the sign-off configuration
+# Print the table for the sign-off configuration, one strap a line
 puts "\[power\]"
-puts [join $table "\n"]
+dict for {net_name points} $table {
+  puts "sources.$net_name = \["
+  foreach x [lsort -real [dict keys $points]] {
+    puts "  [join [dict get $points $x] ", "],"
+  }
+  puts "\]"
+}

@@ -1,0 +1,6 @@
+# After global routing
+
+# Repair antennas with a margin on the ratio, since detailed routes run longer than global ones
+repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

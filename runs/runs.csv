@@ -1,0 +1,6 @@
+run,date,commit or state,stage reached,WNS ns,TNS ns,worst hold ns,GRT overflow,DRC count,cell area um2,note
+place_base,2026-12-23,8e0fcbc,placement,-0.311,-1.035,,,,799594,slow corner on placement estimates; starting point for the clock tree
+route_first,2026-12-24,8e0fcbc with the clock tree and routing hooks,fill (no GDS),-0.209,-0.355,0.050,0,0,973807,WNS and hold after the clock tree repair on estimates; extracted trees 324 ps apart (clock_balance.rst; route_first.rst)
+rtl_update,2026-12-24,9b00e07 with the same hooks,global route (stopped),-0.463,-7.5,0.050,0,,,new RTL; WNS on global route estimates; stopped before detailed routing since its clock balance used the platform's wire estimate
+a0_route,2026-12-24,9b00e07 with the clock wire estimate and leaf choice,GDS,0.281,0.000,-0.047,0,0,975766,extracted (LEF via resistance) both corners in one session; hold misses at u_align_a inputs at fast; trees 86 ps apart at slow (a0_route.rst)
+a0_eco,2026-12-24,9b00e07 with the ECO stage,GDS and hand-off,0.278,0.000,0.010,0,0,976211,27 delay cells and 1 diode on the routed a0_route; one corner and mode a session; trees 86 ps apart at slow (a0_route.rst)
