@@ -40,6 +40,7 @@ include flow/flow.mk
 FLOW_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/vauxite/base
 
 include scripts/checks.mk
+include eco/eco.mk
 
 # Full sign-off: layout to GDS, the command in every group, then the project's own checks
 .PHONY: signoff

@@ -55,7 +55,8 @@ here are those of the top-level testbench (``+test=NAME``).
        of setup slack. The core's copy of the threshold sits beside the
        mapper, with extra spare groups there. The change is tried as an ECO
        on the routed A0 database.
-     - placed timing of the hold stage; trial ECO run (not yet run)
+     - trial ECO run (runs/a1_trial_eco.rst): 30 spare gates in 6 groups,
+       3.05 ns of setup slack left in the hold stage at the slow corner
    * - 5
      - A stage designed to 6.6 ns arrived at 7.4 ns because the scan flop's
        clock-to-output and setup were not counted.

@@ -20,6 +20,9 @@ block.
 This document defines the function bit-exactly. The reference model in
 ``model/`` follows it, and the testbench compares the RTL with the model.
 
+The RTL of revision A0 is frozen at commit ccf1097. After that commit an RTL
+change needs a reason from a report, a review or a failing test.
+
 Number formats
 --------------
 

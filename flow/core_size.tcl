@@ -46,3 +46,15 @@ puts [format "Core size: %.2f x %.2f um (aspect %.3f), utilization %.1f%% projec
   $width $height [expr {$width / $height}] \
   [expr {100.0 * ($final_cell_area + $macro_area) / ($width * $height)}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+
+# Keep the registers that revision A1 reads
+# Nothing in revision A0 reads the threshold copy, the mapper's reliability or the saturation pulses, so the
+# floorplan's dead-logic pass would remove them despite their keep attribute. They stay dont_touch until the clock tree.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[regexp {(copy_threshold|u_mapper\.reliability|saturation)\S*\$_DFF} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "Kept registers: $kept for revision A1"
