@@ -4,13 +4,6 @@
 # The platform's figure is about five times the extraction rules', which put the core tree 0.3 ns late against the routed block and left the AXI tree out of balance.
 set_wire_rc -clock -resistance $::env(CLOCK_WIRE_RES) -capacitance $::env(CLOCK_WIRE_CAP)
 
-# Free the registers kept for revision A1, since a dont_touch flop stops the tree builder
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {(copy_threshold|u_mapper\.reliability|saturation)\S*\$_DFF} [$inst getName]]} {
-    $inst setDoNotTouch 0
-  }
-}
-
 # Take the SRAM clock pins off the clock net.
 # The tree builder would give them a tree of their own, so they go back on a register leaf afterwards.
 set ::macro_clock_pins {}

@@ -49,7 +49,7 @@ puts [format "Core size: %.2f x %.2f um (aspect %.3f), utilization %.1f%% projec
 
 # Keep the registers that revision A1 reads
 # Nothing in revision A0 reads the threshold copy, the mapper's reliability or the saturation pulses, so the
-# floorplan's dead-logic pass would remove them despite their keep attribute. They stay dont_touch until the clock tree.
+# floorplan's dead-logic pass would remove them despite their keep attribute. They stay dont_touch until the macros are placed.
 set kept 0
 foreach inst [$block getInsts] {
   if {[regexp {(copy_threshold|u_mapper\.reliability|saturation)\S*\$_DFF} [$inst getName]]} {

@@ -1,5 +1,13 @@
 # Macro legality
 
+# Free the registers kept for revision A1 now that the dead-logic pass is over
+# A dont_touch cell is skipped by global_connect and stops the tree builder.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {(copy_threshold|u_mapper\.reliability|saturation)\S*\$_DFF} [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
