@@ -78,7 +78,9 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+# Let the incremental global route finish over local congestion, which the detailed router then clears
+# The rebuilt block stopped here with GRT-0116 after 21 hold cells; the detailed router's own report decides.
+global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 

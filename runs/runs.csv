@@ -4,3 +4,4 @@ route_first,2026-12-24,8e0fcbc with the clock tree and routing hooks,fill (no GD
 rtl_update,2026-12-24,9b00e07 with the same hooks,global route (stopped),-0.463,-7.5,0.050,0,,,new RTL; WNS on global route estimates; stopped before detailed routing since its clock balance used the platform's wire estimate
 a0_route,2026-12-24,9b00e07 with the clock wire estimate and leaf choice,GDS,0.281,0.000,-0.047,0,0,975766,extracted (LEF via resistance) both corners in one session; hold misses at u_align_a inputs at fast; trees 86 ps apart at slow (a0_route.rst)
 a0_eco,2026-12-24,9b00e07 with the ECO stage,GDS and hand-off,0.278,0.000,0.010,0,0,976211,27 delay cells and 1 diode on the routed a0_route; one corner and mode a session; trees 86 ps apart at slow (a0_route.rst)
+a0_rebuilt,2026-12-24,rebuild with kept A1 registers and fixed names (this commit),GDS and hand-off,0.056,0.000,-0.0165,0,0,978807,sign-off runs base2 and eco2: structure parasitics power IR (0.12%) clocks antenna pass; hold misses 1-2 endpoints by 16 ps; slew 2 SRAM pins; power 79.2 mW

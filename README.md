@@ -14,31 +14,34 @@ metal-only revision A1.
 ![layout](runs/vauxite_layout.png)
 
 **Status: not signed off.** The layout is routed, repaired and streamed to
-GDS. The first full `signoff run` passed 23 checks (equivalence, gate-level
-simulation, LVS, DRC, routing, antennas, clocks and the rest) and failed
-structure, parasitics, electrical, hold, power, IR drop and record; the flow
-fixes for each are in and the layout has been rebuilt, but the full run has
-not been repeated on the rebuilt layout. Open items stand in
-`signoff/pending`. The RTL of revision A0 is frozen at commit ccf1097.
+GDS with its hand-off views. The first full `signoff run` passed 23 checks
+(equivalence, gate-level simulation, LVS, DRC, routing, antennas, clocks and
+the rest). The layout was then rebuilt with the fixes it called for and with
+the registers that revision A1 needs. On the rebuilt layout, sign-off runs of
+the affected groups pass structure, parasitics, power, IR drop, clocks,
+placement and antennas, and still miss hold by 16 ps at two SRAM inputs and
+the slew limit at two SRAM inputs. DRC, LVS, gate-level simulation and the
+equivalence checks were not repeated on the rebuilt layout. Open items stand
+in `signoff/pending`. The RTL of revision A0 is frozen at commit ccf1097.
 Revision A1 has had only a trial of its first change.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 7.147 ns, setup uncertainty 0.21 ns | setup WNS +0.278 ns extracted; sign-off run: +0.151 ns worst over corners and modes | `a0_eco` in runs/runs.csv; runs/signoff_first.rst |
-| hold, both corners | 50 ps uncertainty | +0.010 ns at the fast corner after the hold ECO (own extraction); the sign-off run, before the ECO, missed by 0.072 ns | `a0_eco`; runs/signoff_first.rst |
+| core clock, slow corner, 5% OCV | 7.147 ns, setup uncertainty 0.21 ns | setup slack +0.056 ns worst over corners and modes | sign-off run base2 (`a0_rebuilt` in runs/runs.csv) |
+| hold, both corners | 50 ps uncertainty | -0.0165 ns at slow, -0.014 ns at fast, 1 to 2 endpoints at one SRAM input | sign-off run eco2 |
 | throughput | one symbol per 13 cycles | 13,000 cycles per 1,000 symbols | bench `workload` |
 | latency, equalizer output to decoded bits | at most 297 symbols | 290 symbols | bench `workload` |
 | decoded bits | correct after lock | 0 wrong of 259,973 data symbols (full field, multipath, 25 dB) | bench `workload` |
 | size | about 31,000 cells | 43,004 logic cells at 64 feedback taps (corrected plan: about 43,000) | runs/first_synthesis.rst |
-| outline | about 1.6:1, 53% | 2030.40 x 1270.08 um core, 1.599:1; 53.9% after routing | `a0_eco` |
-| clock trees | balanced within 150 ps at the slow corner | 86 ps apart (clk 2.031 ns, axi_clk 2.117 ns) | `a0_eco`, runs/a0_route.rst |
-| spare cells | 2 to 3% of cell area, a group within 80 um of every flop | 157 groups, 2.69%, farthest flop 77.3 um | `make checks` (targets), clock-tree database |
-| scan | 8 chains, axi_clk flops alone | 7 chains of 988 to 989 on clk, 1 of 128 on axi_clk, all shift clean | `make checks` (scan-shift), clock-tree database |
+| outline | about 1.6:1, 53% | 2025.60 x 1266.30 um core, 1.600:1, 54.0% | `make own-checks` (targets), `a0_rebuilt` |
+| clock trees | balanced within 150 ps at the slow corner | clk 2.023 ns, axi_clk 2.111 ns, 88 ps apart | `make own-checks` (targets), `a0_rebuilt` |
+| spare cells | 2 to 3% of cell area, a group within 80 um of every flop | 155 groups, 2.64%, farthest flop 77.3 um | `make own-checks` (targets), `a0_rebuilt` |
+| scan | 8 chains, axi_clk flops alone | 7 chains on clk, 1 on axi_clk, all shift clean | `make own-checks` (scan-shift), `a0_rebuilt` |
 | layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passed | runs/signoff_first.rst |
-| DRC, LVS | clean | both passed on the routed layout before the hold ECO | runs/signoff_first.rst |
-| static IR drop | 3% per rail | not measured: the power check stopped on a naming fault, since fixed | runs/signoff_first.rst |
+| static IR drop | 3% per rail | 0.12% (1.47 mV) at 79.2 mW | sign-off run base2 |
+| DRC, LVS | clean | both passed on the first routed layout; not repeated on the rebuilt one | runs/signoff_first.rst |
 | A1 hold-stage reserve | at least 4.5 ns | 5.92 ns in A0; 3.05 ns left after the trial change | runs/a1_trial_eco.rst |
 
 ## Using the repository
