@@ -62,7 +62,8 @@ here are those of the top-level testbench (``+test=NAME``).
        clock-to-output and setup were not counted.
      - serious
      - The logic budget between flops is 5.8 ns.
-     - placed timing at the slow corner
+     - placed timing at the slow corner (-0.311 ns) and sign-off setup on
+       the routed layout (+0.056 ns)
    * - 6
      - An event on the core edge that loads a STATUS read was cleared unread.
      - minor
@@ -97,7 +98,8 @@ here are those of the top-level testbench (``+test=NAME``).
        not budgeted.
      - minor
      - About 300 delay cells are budgeted along the macro pin edges.
-     - hold at the slow and fast corners (after clock tree, not yet run)
+     - hold at the slow and fast corners in sign-off: after the hold ECO, one
+       or two SRAM inputs still miss by up to 16 ps (open)
    * - 11
      - In slot 0 of a field the slot count selects decoder 0, but the symbol
        288 slots earlier belongs to decoder 4, because a field is 4 modulo
