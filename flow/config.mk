@@ -106,4 +106,6 @@ export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # ECO on the routed block
 export ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
+export ECO_HOLD_MARGIN = 0.1
+export ECO_SLEW_MARGIN = 15
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/cut_resistance.tcl

@@ -19,20 +19,54 @@ read_spef $::env(RESULTS_DIR)/eco_before.spef
 report_worst_slack -min -digits 3
 report_checks -path_delay min -group_path_count 10 -format end
 
-# Note every cell and its status, with the fill taken out
+# Note every cell, its status and its master, with the fill taken out
 set block [ord::get_db_block]
 remove_fillers
 set before [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getPlacementStatus]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Hold the nets that exceed the fanout limit only through antenna diodes.
+# The resizer counts diodes as loads and sign-off does not, and buffers added for them broke capacitance and setup.
+set fanout_limit 8
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      incr diodes
+    }
+  }
+  if {$loads > $fanout_limit && $loads - $diodes <= $fanout_limit} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "ECO: [llength $held] nets over the fanout limit only through antenna diodes are held"
+
+# Slew and capacitance with a margin: sign-off extracts the slow corner at maximum RC, which read
+# 0.6255 ns at two SRAM data pins (limit 0.5952) where this session's nominal extraction read less.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
+# Hold with a wider margin than the flow's: sign-off read an SRAM data pin 66 ps worse than this
+# session did after the first ECO (-0.0165 ns against +0.050 ns).
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Delay the endpoints that repair_timing leaves short of the margin (RSZ-0064), one cell each.
 # Pins with little setup slack are left alone. The paths are read out first, since an edit frees them.
 set short {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
   set pin [get_property $path endpoint]
   if {[get_property $pin direction] ne "input"} continue
   lappend short [list [get_full_name $pin] [get_property $path slack]]
@@ -47,9 +81,19 @@ foreach entry $short {
   incr count
 }
 
-# Place only the new cells, so that their neighbours keep their wires
+# Cells that repair_design gave another size
+set resized {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![$inst isFixed]} {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $name
+    puts "ECO: $name resized from [dict get $masters $name] to [[$inst getMaster] getName]"
+  }
+}
+
+# Place only the new and resized cells, so that their neighbours keep their wires
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![$inst isFixed] && [$inst getName] ni $resized} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -60,10 +104,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Take the wires off every net at a new cell, then route them again
+# Take the wires off every net at a new or resized cell, then route them again
 set touched [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
+  if {[dict exists $before [$inst getName]] && [$inst getName] ni $resized} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -71,7 +115,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $resized] resized, [dict size $touched] nets rerouted"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
