@@ -48,6 +48,11 @@ CASES = {
         Scenario(seed=12, segments=14, segments_before=0, field_segments=4, skew=3,
                  channel_a=MILD_A, channel_b=MILD_B, snr_db=28.0),
         purpose="fields of 4 segments, three field boundaries"),
+    "manualstart": Case(
+        Scenario(seed=25, segments=10, segments_before=0, field_segments=4, preamble=100, skew=3,
+                 channel_a=MILD_A, channel_b=MILD_B, snr_db=28.0),
+        control=0x3, skew=3,
+        purpose="manual skew of 3 samples, aligned and locked at the first sync after a short preamble"),
     "skew0": Case(
         Scenario(seed=13, segments=6, segments_before=2, preamble=300, skew=0,
                  channel_a=MILD_A, channel_b=MILD_B, snr_db=28.0),
@@ -59,7 +64,7 @@ CASES = {
     "skew501": Case(
         Scenario(seed=15, segments=4, segments_before=2, skew=501,
                  channel_a=MILD_A, channel_b=MILD_B, snr_db=28.0),
-        purpose="B late by 501 samples, never aligned"),
+        samples=3800, purpose="B late by 501 samples, never aligned, stream cut after the field sync"),
     "skewneg": Case(
         Scenario(seed=16, segments=6, segments_before=2, preamble=300, skew=-200,
                  channel_a=MILD_A, channel_b=MILD_B, snr_db=28.0),
@@ -67,7 +72,11 @@ CASES = {
     "skewneg501": Case(
         Scenario(seed=22, segments=4, segments_before=2, preamble=600, skew=-501,
                  channel_a=MILD_A, channel_b=MILD_B, snr_db=28.0),
-        purpose="B early by 501 samples, never aligned"),
+        samples=4600, purpose="B early by 501 samples, never aligned, stream cut after the field sync"),
+    "skewwrap": Case(
+        Scenario(seed=24, segments=3, segments_before=1, preamble=1300, skew=-450,
+                 channel_a=MILD_A, channel_b=MILD_B, snr_db=28.0),
+        purpose="B early by 450 samples, measured across the wrap of the segment sample count"),
     "saturation": Case(
         Scenario(seed=17, segments=3, segments_before=1, skew=5,
                  channel_a=STRONG_ECHO, channel_b=MULTIPATH_B, snr_db=25.0),
@@ -85,6 +94,10 @@ CASES = {
         Scenario(seed=18, segments=11, segments_before=2, skew=-9,
                  channel_a=MULTIPATH_A, channel_b=MULTIPATH_B, snr_db=25.0),
         step=0x576, purpose="a different step per group, multipath"),
+    "frozen": Case(
+        Scenario(seed=23, segments=3, segments_before=1, skew=11,
+                 channel_a=MILD_A, channel_b=MILD_B, snr_db=28.0),
+        control=0x5, purpose="adaptation off, every coefficient keeps its reset value"),
     "threshold": Case(
         Scenario(seed=19, segments=8, segments_before=2, skew=21,
                  channel_a=MULTIPATH_A, channel_b=MULTIPATH_B, snr_db=14.0),

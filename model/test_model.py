@@ -102,6 +102,40 @@ def test_skew_limit():
         assert alignment.measured_skew == skew
 
 
+def test_wrapped_skew_case():
+    case = cases.CASES["skewwrap"]
+    signal = transmit(case.scenario)
+    segment_samples = 2 * SEGMENT_SYMBOLS
+
+    # B's sync lies more than half a segment after A's within the sample count's segment
+    first_a = int(cases.np.flatnonzero(signal.segment_a)[0]) % segment_samples
+    first_b = int(cases.np.flatnonzero(signal.segment_b)[0]) % segment_samples
+    print(f"skewwrap: A sync at {first_a}, B sync at {first_b} within the segment count")
+    assert first_b - first_a > SEGMENT_SYMBOLS - 1
+    alignment = align(stream_of(signal), dict(case.writes()))
+    assert alignment.aligned
+    assert alignment.measured_skew == case.scenario.skew
+
+
+def test_frozen_case_keeps_coefficients():
+    case = cases.CASES["frozen"]
+    model = Receiver()
+    result = model.run(stream_of(transmit(case.scenario)), case.writes())
+    print(f"frozen: {len(result.outputs)} outputs, error power {result.error_power}")
+    assert len(result.outputs) > 0
+    assert result.error_power > 0
+    assert (result.coefficients == model.initial_coefficients()).all()
+
+
+def test_cut_cases_keep_field_sync():
+    for name, case in cases.CASES.items():
+        if case.samples:
+            signal = cases.cut(transmit(case.scenario), case.samples)
+            field = cases.np.flatnonzero(signal.field_a)
+            print(f"{name}: field sync at sample {field[:1]} of {case.samples}")
+            assert len(field) == 1
+
+
 def test_case_files_replay():
     with tempfile.TemporaryDirectory() as scratch:
         folder = Path(scratch)
