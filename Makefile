@@ -41,12 +41,19 @@ FLOW_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/vauxite/base
 
 include scripts/checks.mk
 include eco/eco.mk
+include scripts/handoff.mk
 
-# Full sign-off: layout to GDS, the command in every group, then the project's own checks
+# Full sign-off: both revisions to GDS, the command on each, then the project's own checks.
+# A failure of one step still lets the later ones run, so that every miss is seen.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
-signoff: finish
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/vauxite; status=$$?; \
-	$(MAKE) --no-print-directory checks && exit $$status
+signoff: eco handoff
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/vauxite || status=1; \
+	{ $(MAKE) --no-print-directory handoff-a1 && $(SIGNOFF) run $(A1_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/vauxite_a1; } || status=1; \
+	$(MAKE) --no-print-directory checks CHECKS_RESULTS=$(ECO_RESULTS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

@@ -78,5 +78,85 @@ Hand-off views
 
 ``make handoff`` writes the GDS, a LEF abstract, Liberty views for the slow,
 typical and fast corners (each written in its own session), the final
-netlist, SPEF for each corner and the SDC files into ``build/handoff/``. The
-spare-cell map lists every spare group with its cells and place.
+netlist, SPEF for each corner, the SDC files and the spare-cell map of
+revision A0 into ``build/handoff/``. ``make handoff-a1`` writes the same views
+of revision A1 into ``build/handoff/a1/``.
+
+Spare cells
+-----------
+
+Spare cells are placed in groups across the core, so that every functional
+flop has a group within 80 um for a metal-only change. Group ``spare_G``
+contains the ten cells ``spare_G_0`` to ``spare_G_9`` and three sg13g2_tielo
+cells (``spare_G_tie_0`` to ``spare_G_tie_2``). Every data input of a spare
+cell is held low by one of the nets ``spare_G_low_0`` to ``spare_G_low_2``.
+The spare flop is clocked and reset like its nearest functional flop and sits
+in a scan chain, so its ``CLK``, ``RESET_B``, ``SCD`` and ``SCE`` pins are
+always connected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - cell
+   * - 0
+     - sg13g2_sdfrbpq_1
+   * - 1, 2
+     - sg13g2_nand2_1
+   * - 3, 4
+     - sg13g2_nor2_1
+   * - 5, 6
+     - sg13g2_inv_1
+   * - 7
+     - sg13g2_mux2_1
+   * - 8
+     - sg13g2_a21oi_1
+   * - 9
+     - sg13g2_xor2_1
+
+The spare-cell map (``vauxite_spares.csv``, written by
+``scripts/spare_map.tcl``) has one row for each spare cell, in group order.
+Its first line is a comment that names its generator and database, and the
+second holds the column names. Tie cells are not listed. For another routed
+database, run ``make spare-map SPARE_ODB=FILE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``group``
+     - group number, as in the instance name
+   * - ``instance``
+     - instance name
+   * - ``master``
+     - library cell
+   * - ``x_um``, ``y_um``
+     - centre of the cell in um, from the lower left corner of the die
+   * - ``orientation``
+     - placement orientation (``R0`` or ``MX``)
+   * - ``state``
+     - ``free`` or ``used``
+   * - ``nets``
+     - for a used cell, the net on each connected signal pin as ``PIN=net``,
+       separated by spaces
+
+A cell is free when every data input is on a tie-low net and its output drives
+nothing. For the flop only ``D`` is judged, because its output also feeds the
+scan path. Every spare cell is free in revision A0. In revision A1 the used
+cells are the ones that the A1 change wired in.
+
+Revision A1
+-----------
+
+Revision A1 is built from A0's final database by ``make a1-eco``. The RTL of
+A1 is A0's with the patch ``eco/a1.patch`` applied to a copy in
+``build/a1/rtl``, and ``make a1-synth`` synthesizes that copy for the
+equivalence check. ``eco/a1_eco.tcl`` wires free spare cells into the hold
+stage of the recursion (change 1) and into the STATUS flag and read data path
+(change 2), and routes only the nets whose pins changed. No cell is added,
+moved or resized, and the script stops if one is. A1 has its own sign-off
+configuration with the same limits and a ``frozen`` table that holds every
+layer below the signal metals to A0's. ``make layer-compare`` compares the two
+GDS files layer by layer and passes only when they differ on metal, via and
+metal-fill layers alone.

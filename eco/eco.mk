@@ -59,3 +59,43 @@ a1-trial-equiv-detects:
 	! $(call ECO_PROVE,$(ECO_TRIAL)/a1_patch_swapped.v,gate) > $(ECO_TRIAL)/a1_equiv_detects.log 2>&1
 	grep -q "SAT proof finished - model found: FAIL" $(ECO_TRIAL)/a1_equiv_detects.log
 	echo "A1 trial: the proof rejects the swapped patch"
+
+# Revision A1: the RTL patch on a copy, its synthesis, the spare-cell ECO on A0's final database
+A1_BUILD ?= build/a1
+A1_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/vauxite/a1
+A1_CONFIG := signoff/vauxite_a1.toml
+
+.PHONY: a1-rtl a1-synth a1-eco a1-bench signoff-a1 handoff-a1
+
+a1-rtl: $(A1_BUILD)/design.json
+
+$(A1_BUILD)/design.json: design.json eco/a1.patch eco/a1_design.py $(wildcard rtl/*.sv)
+	rm -rf $(A1_BUILD)/rtl
+	mkdir -p $(A1_BUILD)
+	cp -r rtl $(A1_BUILD)/rtl
+	patch -p1 -d $(A1_BUILD) < eco/a1.patch
+	$(PYTHON) eco/a1_design.py design.json $(A1_BUILD) > $@
+
+a1-synth: $(A1_RESULTS)/1_2_yosys.v
+
+$(A1_RESULTS)/1_2_yosys.v: $(A1_BUILD)/design.json $(FLOW_WORK)/constraints.stamp
+	$(ORFS) FLOW_VARIANT=a1 VERILOG_FILES="$$(echo $(abspath $(A1_BUILD))/rtl/*.sv)" synth
+
+a1-eco: eco $(A1_RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory $(A1_RESULTS)/6_final.gds
+
+$(A1_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb eco/a1_eco.tcl
+	$(ORFS) FLOW_VARIANT=a1 run RUN_SCRIPT=$(abspath eco/a1_eco.tcl) RUN_LOG_NAME_STEM=6_0_a1_eco \
+	  A1_START=$(ECO_RESULTS)/6_final.odb A1_START_SDC=$(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=a1 do-6_report do-gds
+	cp $(A1_RESULTS)/6_1_fill.sdc $(A1_RESULTS)/6_final.sdc
+
+a1-bench: a1-rtl
+	$(SIGNOFF) run $(A1_CONFIG) --only lock,design,bench --out build/signoff/a1-bench
+
+signoff-a1: a1-eco
+	$(SIGNOFF) run $(A1_CONFIG) --out build/signoff/vauxite_a1
+
+# Revision A1's hand-off views, beside A0's
+handoff-a1: a1-eco
+	$(call HANDOFF_VIEWS,a1,$(HANDOFF)/a1)

@@ -58,20 +58,26 @@ $(ECO_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_final.odb flow/eco_extract.tcl fl
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
-# Hand-off views: GDS, abstract, netlist, constraints by mode, parasitics and timing models by corner
+# Hand-off views: GDS, abstract, netlist, constraints by mode, parasitics and timing models by corner, spare-cell map
 HANDOFF ?= $(abspath build/handoff)
 
-handoff: eco
-	mkdir -p $(HANDOFF)
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/vauxite.gds
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_views HANDOFF_DIR=$(HANDOFF)
+# $(1) flow variant, $(2) folder
+define HANDOFF_VIEWS
+	mkdir -p $(2)
+	cp $(FLOW_WORK)/results/ihp-sg13g2/vauxite/$(1)/6_final.gds $(2)/vauxite.gds
+	SPARE_ODB=$(FLOW_WORK)/results/ihp-sg13g2/vauxite/$(1)/6_final.odb SPARE_MAP=$(2)/vauxite_spares.csv openroad -no_init -no_splash -threads 1 -exit scripts/spare_map.tcl
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_views HANDOFF_DIR=$(2)
 	for mode in func shift; do \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_sdc_$$mode HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode || exit 1; \
+	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/handoff_sdc.tcl) RUN_LOG_NAME_STEM=handoff_sdc_$$mode HANDOFF_DIR=$(2) HANDOFF_MODE=$$mode || exit 1; \
 	done
 	for corner in slow typ fast; do \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/handoff_corner.tcl) RUN_LOG_NAME_STEM=handoff_$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner || exit 1; \
+	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/handoff_corner.tcl) RUN_LOG_NAME_STEM=handoff_$$corner HANDOFF_DIR=$(2) HANDOFF_CORNER=$$corner || exit 1; \
 	done
-	ls -l $(HANDOFF)
+	ls -l $(2)
+endef
+
+handoff: eco
+	$(call HANDOFF_VIEWS,eco,$(HANDOFF))
 
 # Feed points for the sign-off configuration's [power] table
 power-sources:

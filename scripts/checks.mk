@@ -9,7 +9,7 @@ LATENCY_A1_RUNS ?= build/signoff/vauxite_a1/bench
 CHECK_CASES = tests/cases/checks
 
 # The block is closed flat as one level, so flat timing across a hierarchy has no check of its own
-OWN_CHECKS = scan-shift x-after-reset targets latency-equal clock-slew
+OWN_CHECKS = scan-shift x-after-reset targets latency-equal clock-slew layer-compare
 OWN_DETECTS = $(addsuffix -detects,$(OWN_CHECKS))
 
 export CHECKS_BUILD

@@ -1,0 +1,398 @@
+# Revision A1 through spare cells
+
+read_db $::env(A1_START)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set out $::env(RESULTS_DIR)
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::micron}]]
+}
+
+# Find a register by the name that synthesis gave it, with its brackets escaped as the database keeps them
+proc register {name} {
+  set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    error "A1: no register $name in the database"
+  }
+  return $inst
+}
+
+proc registers {pattern count} {
+  set found {}
+  for {set bit 0} {$bit < $count} {incr bit} {
+    lappend found [register [string map [list @ "\[$bit\]"] $pattern]]
+  }
+  return $found
+}
+
+proc output_net {inst} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    error "A1: [$inst getName] drives no net"
+  }
+  return $net
+}
+
+# Trace a net back through buffers to the cell or port that drives it
+proc source_of {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set ports [$net getBTerms]
+      return [expr {[llength $ports] ? "port [[lindex $ports 0] getName]" : "none"}]
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_dly* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return none
+}
+
+# Snapshot every instance, to show at the end that none was added, moved or resized
+set snapshot [dict create]
+foreach inst [$block getInsts] {
+  dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Name the nets that the change reads, with a place for each
+set role [dict create]
+set point [dict create]
+proc take {name inst} {
+  dict set ::role $name [output_net $inst]
+  dict set ::point $name [centre $inst]
+}
+
+set loop u_eq.u_loop
+set fed_back [registers "$loop.fed_back@\$_DFF_PN0_" 8]
+for {set bit 0} {$bit < 8} {incr bit} {
+  take mean$bit [register "$loop.u_mapper.mean\[$bit\]\$_DFF_PN0_"]
+  dict set point fed_back$bit [centre [lindex $fed_back $bit]]
+}
+for {set bit 0} {$bit < 6} {incr bit} {
+  take reliability$bit [register "$loop.u_mapper.reliability\[$bit\]\$_DFF_PN0_"]
+  take threshold$bit [register "$loop.copy_threshold\[$bit\]\$_DFF_PN0_"]
+}
+
+set pulses {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  take pulse[llength $pulses] [register "u_eq.g_feedforward\[$lane\].u_lane.saturation\$_DFF_PN0_"]
+  lappend pulses pulse[llength $pulses]
+}
+for {set lane 4} {[$block findInst "u_eq.g_feedback\\\[$lane\\\].u_lane.saturation\$_DFF_PN0_"] ne "NULL"} {incr lane} {
+  take pulse[llength $pulses] [register "u_eq.g_feedback\[$lane\].u_lane.saturation\$_DFF_PN0_"]
+  lappend pulses pulse[llength $pulses]
+}
+take pulse[llength $pulses] [register "$loop.first_saturation\$_DFF_PN0_"]
+lappend pulses pulse[llength $pulses]
+puts "A1: [llength $pulses] saturation pulses"
+
+take pending [register "u_regs.read_pending\$_DFFE_PN0P_"]
+for {set bit 0} {$bit < 8} {incr bit} {
+  take select$bit [register "u_regs.read_select\[$bit\]\$_DFFE_PN0P_"]
+}
+set read_data [register "u_regs.s_axi_rdata\[3\]\$_DFFE_PN0P_"]
+dict set role read_data_old [[$read_data findITerm D] getNet]
+dict set point read_data [centre $read_data]
+
+# Take the STATUS clear strobe from the overflow flag's next-state gate, the one input that it shares with underflow's
+set overflow [register "u_status.overflow\$_DFF_PN0_"]
+set underflow [register "u_status.underflow\$_DFF_PN0_"]
+proc gate_inputs {flop} {
+  set inst [[[[$flop findITerm D] getNet] getFirstOutput] getInst]
+  while {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dly* [[$inst getMaster] getName]]} {
+    set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+set shared {}
+foreach net [gate_inputs $overflow] {
+  if {$net in [gate_inputs $underflow]} {
+    lappend shared $net
+  }
+}
+if {[llength $shared] != 1} {
+  error "A1: the overflow and underflow gates share [llength $shared] nets, not one"
+}
+dict set role clear [lindex $shared 0]
+dict set point clear [centre $overflow]
+puts "A1: STATUS clear strobe is net [[lindex $shared 0] getName]"
+
+# Collect the free spare cells.
+# A spare flop serves only on the free-running core clock and the core reset, as the status flags use.
+set core_reset [source_of [[$overflow findITerm RESET_B] getNet]]
+set low_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^spare_\d+_low_\d+$} [$net getName]]} {
+    lappend low_nets $net
+  }
+}
+set spares {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_\d+$} [$inst getName] -> group]} continue
+  set free 1
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] in {RESET_B SCD SCE CLK}} continue
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "INPUT" && [lsearch -exact $low_nets $net] < 0} {
+      set free 0
+    }
+    if {[$mterm getIoType] eq "OUTPUT" && ![[$inst getMaster] isSequential] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+      set free 0
+    }
+  }
+  if {$free && [[$inst getMaster] isSequential]} {
+    set free [expr {[source_of [[$inst findITerm CLK] getNet]] eq "port clk" && [source_of [[$inst findITerm RESET_B] getNet]] eq $core_reset}]
+  }
+  if {$free} {
+    lappend spares [list $inst [[$inst getMaster] getName] $group {*}[centre $inst]]
+  }
+}
+puts "A1: [llength $spares] free spare cells"
+
+# Cell choices for each function: master, input pins, output pin, distance penalty in microns.
+# An a21oi or nor2 whose other inputs stay tied low serves as an inverter where no inv_1 is near.
+set choices [dict create \
+  inv   {{sg13g2_inv_1 A Y 0} {sg13g2_a21oi_1 B1 Y 15} {sg13g2_nor2_1 A Y 15}} \
+  nand2 {{sg13g2_nand2_1 {A B} Y 0}} \
+  nor2  {{sg13g2_nor2_1 {A B} Y 0}} \
+  xor2  {{sg13g2_xor2_1 {A B} X 0}} \
+  mux2  {{sg13g2_mux2_1 {A0 A1 S} X 0}} \
+  a21oi {{sg13g2_a21oi_1 {A1 A2 B1} Y 0}} \
+  flop  {{sg13g2_sdfrbpq_1 D Q 0}}]
+
+set used {}
+set touched {}
+set map [open $out/a1_spare_use.csv w]
+puts $map "# Spare cells that revision A1 uses, written by eco/a1_eco.tcl"
+puts $map "function,instance,master,group,x_um,y_um"
+
+# Find the free spare of a function nearest to the mean of the given points
+proc nearest {function keys} {
+  global spares choices used point
+  set xs {}
+  set ys {}
+  foreach key $keys {
+    lappend xs [lindex [dict get $point $key] 0]
+    lappend ys [lindex [dict get $point $key] 1]
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set best {}
+  set best_distance 1e9
+  foreach choice [dict get $choices $function] {
+    lassign $choice master pins output penalty
+    foreach spare $spares {
+      lassign $spare inst spare_master group sx sy
+      if {$spare_master ne $master || [lsearch -exact $used $inst] >= 0} continue
+      set distance [expr {hypot($sx - $x, $sy - $y) + $penalty}]
+      if {$distance < $best_distance} {
+        set best [list $inst $pins $output $group $sx $sy $distance]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Take the free spare nearest to the given points, or to its inputs, wire its inputs and name its output
+proc build {name function inputs toward} {
+  global used touched role point block map cell_of
+  set best [nearest $function [expr {[llength $toward] ? $toward : [lsearch -all -inline -not -exact $inputs low]}]]
+  if {$best eq {}} {
+    error "A1: no free spare for $name ($function)"
+  }
+  lassign $best inst pins output group sx sy
+  lappend used $inst
+  $inst setDoNotTouch 0
+
+  # Move each used input from its tie net to the source
+  foreach pin $pins input $inputs {
+    if {$input in {low ""}} continue
+    set iterm [$inst findITerm $pin]
+    lappend touched [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [dict get $role $input]
+    lappend touched [dict get $role $input]
+  }
+
+  # A flop keeps its output net, which also feeds the scan chain
+  set iterm [$inst findITerm $output]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block a1_$name]
+    $iterm connect $net
+  }
+  lappend touched $net
+  dict set role $name $net
+  dict set point $name [list $sx $sy]
+  dict set cell_of $name $inst
+  $inst setDoNotTouch 1
+  puts $map [format "%s,%s,%s,%s,%.2f,%.2f" $name [$inst getName] [[$inst getMaster] getName] $group $sx $sy]
+}
+
+# Hook a load pin onto a new source
+proc rewire {inst pin name} {
+  global role touched
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend touched [$iterm getNet]
+    $iterm disconnect
+  }
+  $iterm connect [dict get $role $name]
+  lappend touched [dict get $role $name]
+  $inst setDoNotTouch $kept
+}
+
+# Route the changed nets later with the flow's layer settings
+source $::env(FLOW_DIR)/fastroute.tcl
+source $::env(FLOW_DIR)/global_route_pre.tcl
+global_route -start_incremental
+
+# Change 1: compare reliability with the threshold, LSB first.
+# below(k+1) = differ(k) ? threshold(k) : below(k), so below6 is reliability < threshold.
+set below low
+for {set bit 0} {$bit < 6} {incr bit} {
+  build differ$bit xor2 [list reliability$bit threshold$bit] {}
+  build below[expr {$bit + 1}] mux2 [list $below threshold$bit differ$bit] [list reliability$bit threshold$bit]
+  set below below[expr {$bit + 1}]
+}
+build keep_low inv [list below6] [list fed_back0 fed_back1 fed_back2 fed_back4]
+build keep_high inv [list below6] [list fed_back3 fed_back5 fed_back6 fed_back7]
+
+# Gate the mean into the hold stage.
+# Where no nand2 is left near a hold flop, a nor2 on the inverted mean does the same.
+for {set bit 0} {$bit < 8} {incr bit} {
+  set keep [expr {$bit in {0 1 2 4} ? "keep_low" : "keep_high"}]
+  set near [nearest nand2 [list fed_back$bit]]
+  if {$near ne {} && [lindex $near end] < 80.0} {
+    build gate_n$bit nand2 [list $keep mean$bit] [list fed_back$bit]
+    build fed_back_next$bit inv [list gate_n$bit] [list fed_back$bit]
+  } else {
+    build mean_n$bit inv [list mean$bit] [list fed_back$bit]
+    build fed_back_next$bit nor2 [list below6 mean_n$bit] [list fed_back$bit]
+  }
+  rewire [lindex $fed_back $bit] D fed_back_next$bit
+}
+
+# Change 2: any saturation pulse, as a tree of nor2 and nand2 pairs
+set level {}
+set pending_pulses $pulses
+set index 0
+while {[llength $pending_pulses] >= 2} {
+  set pulses_pair [lrange $pending_pulses 0 1]
+  set pending_pulses [lrange $pending_pulses 2 end]
+  build quiet$index nor2 $pulses_pair {}
+  lappend level quiet$index
+  incr index
+}
+if {[llength $pending_pulses]} {
+  build quiet$index inv $pending_pulses {}
+  lappend level quiet$index
+}
+set index 0
+set active {}
+while {[llength $level] >= 2} {
+  build seen$index nand2 [lrange $level 0 1] {}
+  lappend active seen$index
+  set level [lrange $level 2 end]
+  incr index
+}
+if {[llength $level]} {
+  build seen$index inv $level {}
+  lappend active seen$index
+}
+# Combine the active-high terms; one nor2 and one nand2 take up to three
+if {[llength $active] != 3} {
+  error "A1: the pulse tree ends in [llength $active] terms, not three"
+}
+build none_first nor2 [lrange $active 0 1] {}
+build last_quiet inv [lrange $active 2 2] {}
+build any_saturation nand2 {none_first last_quiet} {}
+
+# Keep the flag: flag_next = any | (flag & ~clear)
+build flag flop {} [list clear]
+build clear_n inv {clear} [list flag]
+build flag_kept_n a21oi {flag clear_n any_saturation} [list flag]
+build flag_next inv {flag_kept_n} [list flag]
+rewire [dict get $cell_of flag] D flag_next
+
+# Decode a STATUS read (address 0x10) that is pending, and OR the flag into bit 3 of the read data
+build select_low01 nor2 {select0 select1} [list read_data]
+build select_low23 nor2 {select2 select3} [list read_data]
+build select_low56 nor2 {select5 select6} [list read_data]
+build select_low7 inv {select7} [list read_data]
+build select_miss_a nand2 {select_low01 select_low23} [list read_data]
+build select_miss_b nand2 {select_low56 select_low7} [list read_data]
+build select_miss_c nand2 {select4 pending} [list read_data]
+build select_zero nor2 {select_miss_a select_miss_b} [list read_data]
+build flag_n inv {flag} [list read_data]
+build status_flag nor2 {select_miss_c flag_n} [list read_data]
+build read_data_n a21oi {select_zero status_flag read_data_old} [list read_data]
+build read_data_next inv {read_data_n} [list read_data]
+rewire $read_data D read_data_next
+close $map
+
+# Count what the change took
+set groups {}
+set counts [dict create]
+foreach inst $used {
+  regexp {^spare_(\d+)_} [$inst getName] -> group
+  lappend groups $group
+  dict incr counts [[$inst getMaster] getName]
+}
+set groups [lsort -unique $groups]
+puts "A1: [llength $used] spare cells from [llength $groups] groups ([join $groups {, }])"
+dict for {master count} $counts {
+  puts "A1:   $master $count"
+}
+
+# Drop the old wires of every net whose pins changed
+set nets [lsort -unique $touched]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "A1: [llength $nets] nets to route again"
+
+# Route the changed nets on metal only
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/a1_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Show that no instance was added, removed, moved, resized or turned
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $snapshot $name]} {
+    puts "A1: added $name"
+    incr changed
+  } elseif {[dict get $snapshot $name] ne $now} {
+    puts "A1: changed $name: [dict get $snapshot $name] -> $now"
+    incr changed
+  }
+  dict unset snapshot $name
+}
+incr changed [dict size $snapshot]
+puts "A1: instances added, removed, moved or resized: $changed"
+if {$changed} {
+  error "A1: the change is not metal-only"
+}
+
+puts "A1: antenna violations: [check_antennas -report_file $::env(REPORTS_DIR)/a1_antennas.log]"
+write_db $out/6_1_fill.odb
+file copy -force $::env(A1_START_SDC) $out/6_1_fill.sdc

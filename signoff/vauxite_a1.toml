@@ -1,0 +1,17 @@
+# Vauxite-TEQ revision A1, a metal-only change of A0
+
+include = ["signoff/vauxite_a1.limits.toml", "signoff/vauxite_common.toml"]
+design = "build/a1/design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/vauxite/a1/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/vauxite/a1/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/vauxite/a1/6_final.gds"
+
+# A1 rewires spare cells on A0's final layout and changes nothing below the signal metals
+[frozen]
+start = "build/flow/results/ihp-sg13g2/vauxite/eco/6_final.odb"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+reason = "revision A1 adds its logic through spare cells already placed in A0, so only signal wires and vias change"
