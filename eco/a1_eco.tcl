@@ -287,40 +287,83 @@ for {set bit 0} {$bit < 8} {incr bit} {
   rewire [lindex $fed_back $bit] D fed_back_next$bit
 }
 
-# Change 2: any saturation pulse, as a tree of nor2 and nand2 pairs
-set level {}
-set pending_pulses $pulses
+# Change 2: OR the saturation pulses in a tree that joins the nearest two terms first.
+# A term is a net and whether it reads 1 on a pulse. A connection longer than the relay span passes
+# spare inverters on its way, because long runs into a gate broke the antenna rule and a metal-only
+# change has no diode to add.
+set relay_span $::env(A1_RELAY_SPAN)
+set relay_count 0
+
+proc gap {a b} {
+  lassign [dict get $::point $a] ax ay
+  lassign [dict get $::point $b] bx by
+  return [expr {hypot($ax - $bx, $ay - $by)}]
+}
+
+proc relay {name high target} {
+  global point relay_span relay_count
+  lassign [dict get $point $name] x0 y0
+  lassign [dict get $point $target] x1 y1
+  set hops [expr {int(ceil([gap $name $target] / $relay_span)) - 1}]
+  for {set hop 1} {$hop <= $hops} {incr hop} {
+    set fraction [expr {double($hop) / ($hops + 1)}]
+    dict set point waypoint$relay_count [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    build relay$relay_count inv [list $name] [list waypoint$relay_count]
+    set name relay$relay_count
+    set high [expr {!$high}]
+    incr relay_count
+  }
+  return [list $name $high]
+}
+
+set terms {}
+foreach pulse $pulses {
+  lappend terms [list $pulse 1]
+}
 set index 0
-while {[llength $pending_pulses] >= 2} {
-  set pulses_pair [lrange $pending_pulses 0 1]
-  set pending_pulses [lrange $pending_pulses 2 end]
-  build quiet$index nor2 $pulses_pair {}
-  lappend level quiet$index
+while {[llength $terms] > 1} {
+  set best {}
+  for {set i 0} {$i < [llength $terms]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $terms]} {incr j} {
+      set length [gap [lindex $terms $i 0] [lindex $terms $j 0]]
+      if {$best eq {} || $length < [lindex $best 2]} {
+        set best [list $i $j $length]
+      }
+    }
+  }
+  lassign $best i j
+  lassign [lindex $terms $i] a a_high
+  lassign [lindex $terms $j] b b_high
+  set terms [lreplace [lreplace $terms $j $j] $i $i]
+
+  # Meet halfway, with both terms of one polarity
+  lassign [dict get $point $a] ax ay
+  lassign [dict get $point $b] bx by
+  dict set point meet$index [list [expr {($ax + $bx) / 2.0}] [expr {($ay + $by) / 2.0}]]
+  lassign [relay $a $a_high meet$index] a a_high
+  lassign [relay $b $b_high meet$index] b b_high
+  if {$a_high != $b_high} {
+    build flip$index inv [list $b] [list meet$index]
+    set b flip$index
+    set b_high $a_high
+  }
+  if {$a_high} {
+    build join$index nor2 [list $a $b] [list meet$index]
+  } else {
+    build join$index nand2 [list $a $b] [list meet$index]
+  }
+  lappend terms [list join$index [expr {!$a_high}]]
   incr index
 }
-if {[llength $pending_pulses]} {
-  build quiet$index inv $pending_pulses {}
-  lappend level quiet$index
+
+# Bring the tree's output to the flag, as a net that reads 1 on a pulse
+lassign [relay {*}[lindex $terms 0] clear] root root_high
+if {$root_high} {
+  dict set role any_saturation [dict get $role $root]
+  dict set point any_saturation [dict get $point $root]
+} else {
+  build any_saturation inv [list $root] [list clear]
 }
-set index 0
-set active {}
-while {[llength $level] >= 2} {
-  build seen$index nand2 [lrange $level 0 1] {}
-  lappend active seen$index
-  set level [lrange $level 2 end]
-  incr index
-}
-if {[llength $level]} {
-  build seen$index inv $level {}
-  lappend active seen$index
-}
-# Combine the active-high terms; one nor2 and one nand2 take up to three
-if {[llength $active] != 3} {
-  error "A1: the pulse tree ends in [llength $active] terms, not three"
-}
-build none_first nor2 [lrange $active 0 1] {}
-build last_quiet inv [lrange $active 2 2] {}
-build any_saturation nand2 {none_first last_quiet} {}
 
 # Keep the flag: flag_next = any | (flag & ~clear)
 build flag flop {} [list clear]
@@ -338,7 +381,13 @@ build select_miss_a nand2 {select_low01 select_low23} [list read_data]
 build select_miss_b nand2 {select_low56 select_low7} [list read_data]
 build select_miss_c nand2 {select4 pending} [list read_data]
 build select_zero nor2 {select_miss_a select_miss_b} [list read_data]
-build flag_n inv {flag} [list read_data]
+lassign [relay flag 1 read_data] flag_far flag_far_high
+if {$flag_far_high} {
+  build flag_n inv [list $flag_far] [list read_data]
+} else {
+  dict set role flag_n [dict get $role $flag_far]
+  dict set point flag_n [dict get $point $flag_far]
+}
 build status_flag nor2 {select_miss_c flag_n} [list read_data]
 build read_data_n a21oi {select_zero status_flag read_data_old} [list read_data]
 build read_data_next inv {read_data_n} [list read_data]

@@ -108,4 +108,7 @@ export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 export ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
 export ECO_HOLD_MARGIN = 0.1
 export ECO_SLEW_MARGIN = 15
+
+# Revision A1: longest wire from a spare cell into a gate of the change, in um
+export A1_RELAY_SPAN = 200
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/cut_resistance.tcl

@@ -9,9 +9,9 @@ synth = "build/flow/results/ihp-sg13g2/vauxite/a1/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/vauxite/a1/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/vauxite/a1/6_final.gds"
 
-# A1 rewires spare cells on A0's final layout and changes nothing below the signal metals
+# A1 rewires spare cells on A0's final layout: cells, fill, ports and the TopMetal1 grid stay as they are
 [frozen]
 start = "build/flow/results/ihp-sg13g2/vauxite/eco/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1"]
 reason = "revision A1 adds its logic through spare cells already placed in A0, so only signal wires and vias change"
