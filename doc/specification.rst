@@ -585,3 +585,23 @@ clock-to-output (0.43 ns) and setup (0.36 ns), and the 5% late derate on the
 path. Every multiplier is pipelined to fit that. The feedback recursion from
 y(m) through the mapper, the hold stage and the tap-1 product into y(m+1)
 spans six registered stages of the 13-cycle slot.
+
+Revision A1
+-----------
+
+Revision A1 adds the two changes that A0 leaves out, without adding, moving or
+resizing a cell. The reliability gate (see Fed-back value) compares the
+mapper's kept reliability register with the core's kept threshold copy and
+clears the mean into the hold stage. A0 keeps that stage free of logic, and
+its input had 5.92 ns of setup slack at the slow corner in the trial of the
+change (run record of the A1 trial ECO). The saturation flag sets on the
+saturation pulse of any coefficient (the ten lanes' pulses and tap 1's) and
+reads as STATUS bit 3, cleared on a read as the other sticky flags are. Its
+flop is a spare flop on the free-running ``clk`` with the core reset.
+
+The A1 RTL is the A0 RTL with the patch ``eco/a1.patch``, which the build
+applies to a copy. The change is made on A0's final database by
+``eco/a1_eco.tcl`` through spare cells only, and A1 is signed off against that
+patched RTL with the same limits as A0. The decision latency is the same in
+both revisions, because neither change touches the decoder or the output
+stage.

@@ -84,11 +84,15 @@ $(A1_RESULTS)/1_2_yosys.v: $(A1_BUILD)/design.json $(FLOW_WORK)/constraints.stam
 a1-eco: eco $(A1_RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory $(A1_RESULTS)/6_final.gds
 
-$(A1_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb eco/a1_eco.tcl
+# Longest wire from a spare cell into a gate of the change, in um
+A1_RELAY_SPAN = 200
+
+$(A1_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb eco/a1_eco.tcl eco/eco.mk
 	$(ORFS) FLOW_VARIANT=a1 run RUN_SCRIPT=$(abspath eco/a1_eco.tcl) RUN_LOG_NAME_STEM=6_0_a1_eco \
-	  A1_START=$(ECO_RESULTS)/6_final.odb A1_START_SDC=$(ECO_RESULTS)/6_final.sdc
+	  A1_START=$(ECO_RESULTS)/6_final.odb A1_START_SDC=$(ECO_RESULTS)/6_final.sdc A1_RELAY_SPAN=$(A1_RELAY_SPAN)
 	$(ORFS) FLOW_VARIANT=a1 do-6_report do-gds
 	cp $(A1_RESULTS)/6_1_fill.sdc $(A1_RESULTS)/6_final.sdc
+	$(DATES) record $(FLOW_WORK) a1
 
 a1-bench: a1-rtl
 	$(SIGNOFF) run $(A1_CONFIG) --only lock,design,bench --out build/signoff/a1-bench

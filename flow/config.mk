@@ -104,11 +104,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
-# ECO on the routed block
-export ECO_HOLD_CELL = sg13g2_dlygate4sd1_1
-export ECO_HOLD_MARGIN = 0.1
-export ECO_SLEW_MARGIN = 15
 
-# Revision A1: longest wire from a spare cell into a gate of the change, in um
-export A1_RELAY_SPAN = 200
+# Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/cut_resistance.tcl

@@ -6,6 +6,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 
 .PHONY: synth floorplan place cts grt route finish eco handoff power-sources floorplan-check floorplan-check-detects
 
+# Judge built stages by the content of their inputs, not by file dates, once for each top-level make.
+# A fresh checkout gives every file a new date, and a restored build folder can be newer than changed inputs.
+DATES = $(PYTHON) flow/dates.py
+ifeq ($(MAKELEVEL),0)
+$(info $(shell $(DATES) restore $(FLOW_WORK)))
+endif
+
 # Start again from synthesis when a constraint file changes, since the stock flow tracks only the top SDC
 $(FLOW_WORK)/constraints.stamp: $(wildcard constraints/*.sdc)
 	$(ORFS) clean_synth
@@ -14,13 +21,16 @@ $(FLOW_WORK)/constraints.stamp: $(wildcard constraints/*.sdc)
 
 synth: $(FLOW_WORK)/constraints.stamp
 	$(ORFS) synth
+	$(DATES) record $(FLOW_WORK) synth
 
 floorplan: $(FLOW_WORK)/constraints.stamp
 	$(ORFS) floorplan
+	$(DATES) record $(FLOW_WORK) floorplan
 
 place: $(FLOW_WORK)/constraints.stamp
 	$(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/place_checks.tcl) RUN_LOG_NAME_STEM=3_6_place_checks
+	$(DATES) record $(FLOW_WORK) place
 
 # Start a stage again when one of its hooks changes
 $(FLOW_WORK)/cts.stamp: flow/before_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl flow/clock_balance.tcl
@@ -35,28 +45,36 @@ $(FLOW_WORK)/route.stamp: flow/fastroute.tcl flow/global_route_pre.tcl flow/glob
 
 cts: $(FLOW_WORK)/constraints.stamp $(FLOW_WORK)/cts.stamp
 	$(ORFS) cts
+	$(DATES) record $(FLOW_WORK) cts
 
 grt: cts $(FLOW_WORK)/route.stamp
 	$(ORFS) grt
+	$(DATES) record $(FLOW_WORK) grt
 
 route: grt
 	$(ORFS) route
+	$(DATES) record $(FLOW_WORK) route
 
 finish: route
 	$(ORFS) finish
+	$(DATES) record $(FLOW_WORK) finish
 
 # Hold repair on the routed block, as a flow variant of its own
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/vauxite/base
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/vauxite/eco
 
+# Delay cell, hold margin (ns) and slew and capacitance margin (%) of the ECO
+ECO_SETTINGS = ECO_HOLD_CELL=sg13g2_dlygate4sd1_1 ECO_HOLD_MARGIN=0.1 ECO_SLEW_MARGIN=15
+
 eco: finish
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_final.odb flow/eco_extract.tcl flow/eco_repair.tcl
+$(ECO_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_final.odb flow/eco_extract.tcl flow/eco_repair.tcl flow/flow.mk
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=6_0_eco_extract ECO_SOURCE=$(FINAL_RESULTS)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(FINAL_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(FINAL_RESULTS) $(ECO_SETTINGS)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(DATES) record $(FLOW_WORK) eco
 
 # Hand-off views: GDS, abstract, netlist, constraints by mode, parasitics and timing models by corner, spare-cell map
 HANDOFF ?= $(abspath build/handoff)
