@@ -27,10 +27,19 @@ echo "$limits"
 
 # Read the modes and macros
 modes=$(python3 -c "
-import sys, tomllib
-for mode in tomllib.load(open('$config', 'rb'))['mode']:
+import tomllib
+def load(path):
+    settings = tomllib.load(open(path, 'rb'))
+    included = settings.get('include', [])
+    modes = settings.get('mode', [])
+    for name in [included] if isinstance(included, str) else included:
+        modes += load(name)
+    return modes
+modes = load('$config')
+assert modes
+for mode in modes:
     print(mode['name'], ' '.join(mode['sdc']))
-") || fail "no modes in $config"
+") || fail "no modes in $config or the files it includes"
 macros=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))") \
   || fail "design.json not read"
 [ -f "$database" ] || fail "no database $database"

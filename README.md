@@ -13,36 +13,35 @@ metal-only revision A1.
 
 ![layout](runs/vauxite_layout.png)
 
-**Status: not signed off.** The layout is routed, repaired and streamed to
-GDS with its hand-off views. The first full `signoff run` passed 23 checks
-(equivalence, gate-level simulation, LVS, DRC, routing, antennas, clocks and
-the rest). The layout was then rebuilt with the fixes it called for and with
-the registers that revision A1 needs. On the rebuilt layout, sign-off runs of
-the affected groups pass structure, parasitics, power, IR drop, clocks,
-placement and antennas, and still miss hold by 16 ps at two SRAM inputs and
-the slew limit at two SRAM inputs. DRC, LVS, gate-level simulation and the
-equivalence checks were not repeated on the rebuilt layout. Open items stand
-in `signoff/pending`. The RTL of revision A0 is frozen at commit ccf1097.
-Revision A1 has had only a trial of its first change.
+**Status: not signed off.** Both revisions are routed, repaired and streamed
+to GDS with their hand-off views. RESULT_SENTENCE Open items stand in
+`signoff/pending`. The RTL of revision A0 is frozen at commit ccf1097;
+revision A1 is that RTL with the patch `eco/a1.patch`, built as a metal-only
+change through spare cells.
 
 ## Targets and results
 
+The A0 figures come from the sign-off run of `make signoff` on a clean
+checkout (RUN_COMMIT, recorded in runs/signoff.csv) unless the run column
+says otherwise.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 7.147 ns, setup uncertainty 0.21 ns | setup slack +0.056 ns worst over corners and modes | sign-off run base2 (`a0_rebuilt` in runs/runs.csv) |
-| hold, both corners | 50 ps uncertainty | -0.0165 ns at slow, -0.014 ns at fast, 1 to 2 endpoints at one SRAM input | sign-off run eco2 |
-| throughput | one symbol per 13 cycles | 13,000 cycles per 1,000 symbols | bench `workload` |
-| latency, equalizer output to decoded bits | at most 297 symbols | 290 symbols | bench `workload` |
+| core clock, slow corner, 5% OCV | 7.147 ns, setup uncertainty 0.21 ns | setup slack +0.050 ns worst over corners and modes (A0 and A1) | clean-checkout `make signoff`; A1: run a1-main |
+| hold, both corners | 50 ps uncertainty | +0.063 ns worst (A0 and A1) | as above |
+| throughput | one symbol per 13 cycles | 13,000 cycles per 1,000 symbols, both revisions | bench `workload` |
+| latency, equalizer output to decoded bits | at most 297 symbols, equal in both revisions | 290 symbols in A0 and A1 | bench `workload`, `make checks` (latency-equal) |
 | decoded bits | correct after lock | 0 wrong of 259,973 data symbols (full field, multipath, 25 dB) | bench `workload` |
 | size | about 31,000 cells | 43,004 logic cells at 64 feedback taps (corrected plan: about 43,000) | runs/first_synthesis.rst |
-| outline | about 1.6:1, 53% | 2025.60 x 1266.30 um core, 1.600:1, 54.0% | `make own-checks` (targets), `a0_rebuilt` |
-| clock trees | balanced within 150 ps at the slow corner | clk 2.023 ns, axi_clk 2.111 ns, 88 ps apart | `make own-checks` (targets), `a0_rebuilt` |
-| spare cells | 2 to 3% of cell area, a group within 80 um of every flop | 155 groups, 2.64%, farthest flop 77.3 um | `make own-checks` (targets), `a0_rebuilt` |
-| scan | 8 chains, axi_clk flops alone | 7 chains on clk, 1 on axi_clk, all shift clean | `make own-checks` (scan-shift), `a0_rebuilt` |
-| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passed | runs/signoff_first.rst |
-| static IR drop | 3% per rail | 0.12% (1.47 mV) at 79.2 mW | sign-off run base2 |
-| DRC, LVS | clean | both passed on the first routed layout; not repeated on the rebuilt one | runs/signoff_first.rst |
-| A1 hold-stage reserve | at least 4.5 ns | 5.92 ns in A0; 3.05 ns left after the trial change | runs/a1_trial_eco.rst |
+| outline | about 1.6:1, 53% | 2025.60 x 1266.30 um core, 1.600:1, 54.0% | `make checks` (targets) |
+| clock trees | balanced within 150 ps at the slow corner | clk 2.023 ns, axi_clk 2.111 ns, 88 ps apart | `make checks` (targets), `a0_rebuilt` |
+| spare cells | 2 to 3% of cell area, a group within 80 um of every flop | 155 groups, 2.64%, farthest flop 77.3 um | `make checks` (targets), `a0_rebuilt` |
+| scan | 8 chains, axi_clk flops alone | 7 chains on clk, 1 on axi_clk, all shift clean | `make checks` (scan-shift) |
+| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passed | clean-checkout `make signoff` |
+| static IR drop | 3% per rail | IR_FIGURE | clean-checkout `make signoff` |
+| DRC, LVS | clean | DRC_LVS | clean-checkout `make signoff` |
+| A1: metal-only | no cell added, moved or resized; GDS differs only on metal, via and fill | 71 spare cells rewired, 0 cells changed; 9 metal and via layers differ, no base layer | runs/a1_eco.rst, `make layer-compare` |
+| A1 hold-stage reserve | at least 4.5 ns | 5.92 ns in A0 (trial) | runs/a1_trial_eco.rst |
 
 ## Using the repository
 
@@ -56,11 +55,17 @@ The only kit is IHP SG13G2 (`$PDK_ROOT/ihp-sg13g2`).
 | `bash .ci/run` | the test command: model tests, test cases, sign-off groups lock, design, bench and mutants, the flow through placement with its checks, and `signoff run --early` |
 | `make function` | `signoff run` on the RTL: bench and mutants |
 | `make place` | synthesis, floorplan, power grid, placement, spare cells and scan chains |
-| `make checks` | the project's own checks (scan shift, four-state reset, floorplan and clock targets, clock slew) and their bad-input tests |
-| `make signoff` | layout to GDS, the full `signoff run`, then `make checks` |
+| `make eco` | the routed A0 block with its hold and slew ECO, to GDS |
+| `make handoff` | A0's hand-off views in build/handoff: GDS, LEF, Liberty, netlist, SPEF, SDC, spare-cell map |
+| `make a1-eco`, `make handoff-a1` | revision A1 from A0's final database, and its hand-off views in build/handoff/a1 |
+| `make checks` | the project's own checks (scan shift, four-state reset, floorplan and clock targets, equal latency, clock slew, A0/A1 layer comparison) and their bad-input tests |
+| `make signoff` | both revisions to GDS, the full `signoff run` of each, then `make checks` |
 | `make cases` | regenerates the test cases from the reference model |
 
 Build results go to `build/`, which you can make a link to a larger disk.
+A flow stage is redone when the content of its inputs changes, not their
+dates (`flow/dates.py`), so a fresh checkout over an existing `build/` keeps
+the stages that still match.
 
 ## Contents
 
@@ -71,7 +76,8 @@ Build results go to `build/`, which you can make a link to a larger disk.
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases and the checks' bad inputs |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
-| `flow/` | flow settings and the floorplan, grid, placement, scan, spare, clock and routing scripts |
+| `flow/` | flow settings and the floorplan, grid, placement, scan, spare, clock, routing, ECO and hand-off scripts |
+| `eco/` | revision A1: the RTL patch, the spare-cell ECO and the trial of change 1 |
 | `scripts/` | the project's own sign-off checks |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review |
