@@ -56,7 +56,8 @@ here are those of the top-level testbench (``+test=NAME``).
        mapper, with extra spare groups there. The change is tried as an ECO
        on the routed A0 database.
      - trial ECO run (runs/a1_trial_eco.rst): 30 spare gates in 6 groups,
-       3.05 ns of setup slack left in the hold stage at the slow corner
+       3.05 ns of setup slack left in the hold stage at the slow corner;
+       the A1 ECO (runs/a1_eco.rst) met setup in sign-off
    * - 5
      - A stage designed to 6.6 ns arrived at 7.4 ns because the scan flop's
        clock-to-output and setup were not counted.
@@ -132,9 +133,10 @@ here are those of the top-level testbench (``+test=NAME``).
        which has no lane, so the A1 flag built from the 12 lane pulses never
        rose.
      - serious
-     - Tap 1 has its own saturation pulse in A0, kept for A1, which ORs all
-       13 pulses.
-     - bench ``saturation`` (tap 1 alone); A1 sign-off
+     - Tap 1 has its own saturation pulse in A0, kept for A1, which ORs it
+       with the pulses of every lane (11 pulses at 64 feedback taps).
+     - bench ``saturation`` (tap 1 alone), in A0 and in A1 mode; A1 sign-off
+       (runs/a1_eco.rst)
    * - 15
      - A flag already 1 and read as 1 was cleared by the read's later clear
        although a second event had come after the read's sample.

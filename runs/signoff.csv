@@ -1,0 +1,16 @@
+name,figure,value
+vauxite,bench_cycles_per_ksymbol,13000
+vauxite,bench_latency_symbols,290
+vauxite,cell_area_um2,985818
+vauxite,core_area_um2,2.56502e+06
+vauxite,die_area_um2,2.63694e+06
+vauxite,excepted_endpoints,14610
+vauxite,exceptions,10
+vauxite,hold_slack_ns,0.062693
+vauxite,max_delays_ns,32
+vauxite,period_ns,7.147
+vauxite,power_mw,79.3051
+vauxite,setup_slack_ns,0.049909
+vauxite,synth_cells,88453
+vauxite,timed_endpoints,43024
+vauxite,wire_length_um,2.47647e+06

@@ -1,0 +1,71 @@
+Full sign-off from a clean checkout
+===================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit
+b8c5dc6 with an empty build folder, on 8 threads. It rebuilt revision A0 from
+synthesis to GDS, the routed-block ECO and the hand-off views, and ran
+``signoff run signoff/vauxite.toml`` with every group in both modes. The
+final netlist came out identical to the one of run eco4 in the working
+checkout (same file hash), so the flow repeats exactly at a fixed thread
+count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - synthesis to placement
+     - 4 min 30 s
+   * - clock tree, global route
+     - 10 min 30 s
+   * - detailed route, fill, GDS
+     - 28 min
+   * - ECO (430 cells, 860 nets), GDS
+     - 13 min
+   * - hand-off views
+     - 3 min
+   * - ``signoff run``, all groups (DRC alone 35 min, in parallel)
+     - 35 min
+
+Result
+------
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, antenna, placement, bench, grid, crossings, equiv,
+         parasitics, electrical, slack, corners, macros, coverage, exceptions, clocks, sdc,
+         constrained, routing, gatesim, rtl, mutants, lvs, power, ir, drc, goals
+   N/A   frozen, rebuilt, levels, faults
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row vauxite:record: remove the row
+           note: 15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL vauxite (not signed off): 29 passed; failed: record
+
+Every check of the design passed. The one failure is the pending list's: the
+row that stood for the missing record no longer had anything to cover, once
+the run wrote ``runs/signoff.csv``. That file is committed with the run's 15
+figures and the row is removed, so the next full run compares against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, worst (func, slow)
+     - +0.0499 ns, ``u_eq.g_feedforward[2].u_lane.tap_value[6]`` to ``segment[101]``
+   * - hold slack, worst (func, fast)
+     - +0.0627 ns, ``u_decoder.ring_read_address[1]`` to ``u_soft_input_1`` SRAM
+   * - hold slack at the slow corner
+     - +0.301 ns
+   * - power, workload activity
+     - 79.3 mW (clock 33.0 mW, macros 1.9 mW)
+   * - static IR drop
+     - 1.47 mV, 0.12%
+   * - DRC, LVS
+     - 0 violations (extra rules on), LVS match
+   * - bench
+     - 13,000 cycles per 1,000 symbols, latency 290 symbols
+
+DRC noted that density was not checked: the block has no metal fill, and the
+configuration leaves the kit's density rules off. The kit's SRAMs are black
+boxes to DRC and LVS.
