@@ -14,3 +14,18 @@ vauxite,setup_slack_ns,0.049909
 vauxite,synth_cells,88453
 vauxite,timed_endpoints,43024
 vauxite,wire_length_um,2.47647e+06
+vauxite_a1,bench_cycles_per_ksymbol,13000
+vauxite_a1,bench_latency_symbols,290
+vauxite_a1,cell_area_um2,985818
+vauxite_a1,core_area_um2,2.56502e+06
+vauxite_a1,die_area_um2,2.63694e+06
+vauxite_a1,excepted_endpoints,14610
+vauxite_a1,exceptions,10
+vauxite_a1,hold_slack_ns,0.062662
+vauxite_a1,max_delays_ns,32
+vauxite_a1,period_ns,7.147
+vauxite_a1,power_mw,79.3229
+vauxite_a1,setup_slack_ns,0.046954
+vauxite_a1,synth_cells,89090
+vauxite_a1,timed_endpoints,43026
+vauxite_a1,wire_length_um,2.49402e+06

@@ -69,3 +69,34 @@ figures and the row is removed, so the next full run compares against it.
 DRC noted that density was not checked: the block has no metal fill, and the
 configuration leaves the kit's density rules off. The kit's SRAMs are black
 boxes to DRC and LVS.
+
+Revision A1
+-----------
+
+The same ``make signoff`` then built revision A1 on the fresh A0 database
+(A1 synthesis, ``eco/a1_eco.tcl`` with 71 spare cells and 170 rerouted nets,
+hand-off views) and ran ``signoff run signoff/vauxite_a1.toml --record``:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vauxite_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+A1's worst setup slack is +0.047 ns and its worst hold slack +0.063 ns. Its
+figures equal those of run a1-main in the working checkout, which was routed
+on 6 threads.
+
+Own checks
+----------
+
+``make checks`` at the end of the run passed every check on the final
+layouts (scan shift, four-state reset, targets, latency equal at 290 symbols,
+clock slew, layer comparison with 9 metal and via layers differing and no
+base layer). Of the bad-input tests, the clock slew one failed to run: the
+check read the modes from ``signoff/vauxite.toml``, which had just been split
+into an included common file. The check now follows the includes (commit
+3984f78), and ``make checks`` was run again in the same clone after that fix.
