@@ -1,49 +1,29 @@
 Revision A0 report excerpts
 ===========================
 
-Excerpts from the ``a0_eco`` layout. Timing is on the layout extracted with
-the kit's rules and the LEF's via resistance, read back as SPEF, with one
-corner and one mode loaded in each session. The three worst endpoints of each
-clock group are listed.
+Excerpts from the sign-off run of ``make signoff`` on a clean checkout
+(commit b8c5dc6, record in the clean-checkout sign-off run). Timing is on
+sign-off's own extraction (slow corner at maximum RC, fast at minimum), one
+mode and one corner a session, clocks propagated. Each line gives the worst
+path of the mode and corner, reset paths aside.
 
-Setup, functional mode, slow corner
------------------------------------
-
-.. code-block:: text
-
-   u_eq.g_feedforward[0].u_lane.update_product[21]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    8.37    8.09    0.28 (MET)
-   u_eq.g_feedforward[0].u_lane.update_product[20]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    8.46    8.17    0.29 (MET)
-   u_eq.g_feedforward[3].u_lane.product[24]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    8.52    8.23    0.29 (MET)
-   u_regs.s_axi_rdata[12]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)   15.77   13.11    2.66 (MET)
-
-Setup, functional mode, fast corner
------------------------------------
+Worst paths
+-----------
 
 .. code-block:: text
 
-   u_align.sample_a[7]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    7.67    4.28    3.40 (MET)
-   u_regs.s_axi_rdata[12]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)   14.82    9.71    5.11 (MET)
-
-Hold, functional mode, slow corner
-----------------------------------
-
-.. code-block:: text
-
-   u_decoder.u_soft_input_0.u_macro/A_DIN[7] (RM_IHPSG13_2P_256x16_c2_bm_bist)    2.68    2.79    0.10 (MET)
-   u_decoder.u_soft_input_0.u_macro/B_ADDR[3] (RM_IHPSG13_2P_256x16_c2_bm_bist)    2.73    2.84    0.11 (MET)
-   s_axi_rvalid (output)                   2.06    2.53    0.47 (MET)
-
-Hold, functional and shift modes, fast corner
----------------------------------------------
-
-Both modes give the same worst endpoints.
-
-.. code-block:: text
-
-   u_decoder.u_soft_input_0.u_macro/A_DIN[7] (RM_IHPSG13_2P_256x16_c2_bm_bist)    1.22    1.23    0.01 (MET)
-   u_decoder.u_survivor.u_macro/A_MEN (RM_IHPSG13_2P_256x32_c2_bm_bist)    1.06    1.07    0.02 (MET)
-   u_decoder.u_survivor.u_macro/A_WEN (RM_IHPSG13_2P_256x32_c2_bm_bist)    1.06    1.07    0.02 (MET)
-   u_regs.s_axi_rdata[13]$_DFFE_PN0P_/SCD (sg13g2_sdfrbpq_1)    0.83    0.99    0.16 (MET)
+   func  slow setup: +0.0499 ns [clk] u_eq.g_feedforward[2].u_lane.tap_value[6] -> u_eq.g_feedforward[2].u_lane.segment[101]
+   func  slow hold:  +0.3010 ns [clk] u_eq.g_feedback[8].u_lane.operand[1] -> u_eq.g_feedback[8].u_lane.g_tap[5].value[19]
+   func  typ  setup: +2.7603 ns [clk] u_eq.g_feedforward[3].u_lane.update_delta[0] -> u_eq.g_feedforward[3].u_lane.g_tap[9].value[3]
+   func  typ  hold:  +0.1686 ns [clk] u_align.ram_address_b[6] -> u_align.u_align_b.u_macro
+   func  fast setup: +3.4001 ns [clk] fe_b_sample[8] (input port) -> u_align.sample_b[8]
+   func  fast hold:  +0.0627 ns [clk] u_decoder.ring_read_address[1] -> u_decoder.u_soft_input_1.u_macro
+   shift slow setup: +2.8103 ns rst_n (input port) -> u_eq.g_feedback[8].u_lane.update_product[15]
+   shift slow hold:  +0.3012 ns [clk] u_eq.g_feedback[8].u_lane.operand[1] -> u_eq.g_feedback[8].u_lane.g_tap[5].value[19]
+   shift typ  setup: +4.4595 ns rst_n (input port) -> spare_111_0
+   shift typ  hold:  +0.1685 ns [clk] u_align.ram_address_b[6] -> u_align.u_align_b.u_macro
+   shift fast setup: +5.3972 ns rst_n (input port) -> spare_111_0
+   shift fast hold:  +0.0627 ns [clk] u_decoder.ring_read_address[1] -> u_decoder.u_soft_input_1.u_macro
 
 Congestion after global routing
 -------------------------------
@@ -52,21 +32,21 @@ Congestion after global routing
 
    [INFO GRT-0096] Final congestion report:
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-   ---------------------------------------------------------------------------------------
-   Metal1               0             0            0.00%             0 /  0 /  0
-   Metal2          197810         95810           48.44%             0 /  0 /  0
-   Metal3          346776        157494           45.42%             0 /  0 /  0
-   Metal4          488397         50507           10.34%             0 /  0 /  0
-   Metal5          593655         37170            6.26%             0 /  0 /  0
-   ---------------------------------------------------------------------------------------
-   Total          1626638        340981           20.96%             0 /  0 /  0
+   Metal2          197810         95949           48.51%             0 /  0 /  0
+   Metal3          346776        159389           45.96%             0 /  0 /  0
+   Metal4          488397         51066           10.46%             0 /  0 /  0
+   Metal5          593655         35357            5.96%             0 /  0 /  0
+   Total          1626638        341761           21.01%             0 /  0 /  0
 
-Antennas after detailed routing and the ECO
--------------------------------------------
+DRC and LVS
+-----------
 
 .. code-block:: text
 
-   [INFO ANT-0002] Found 0 net violations.
-   [INFO ANT-0001] Found 0 pin violations.
+   PASS  drc          3 of 3 items passed, 2110 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x16_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   PASS  lvs          12 of 12 items passed, 737 s
 
-The kit's stricter antenna deck from the closing notes was not run.
+The kit's extra rules were on. Density was not checked, because the block
+carries no metal fill.

@@ -10,3 +10,5 @@ a0_eco4,2026-12-24,26481be,GDS (ECO),0.050,0.000,0.063,0,0,985818,ECO holds the 
 a1_first,2026-12-24,b95d2d1 on a0_eco4,GDS (A1 ECO),0.050,0.000,0.063,0,,985818,58 spares; equiv rtl gatesim slack pass; 2 antenna misses and a frozen table that held the signal metals (a1_eco.rst)
 a1_relay,2026-12-24,b8c5dc6 on a0_eco4 (6 threads),GDS (A1 ECO),,,,0,0,,71 spares with relays; no antenna violation; layer comparison passes (a1_eco.rst)
 clean_signoff,2026-12-24,b8c5dc6 clean clone,A0 GDS and full sign-off,0.050,0.000,0.063,0,0,985818,29 checks pass; record failed only on its stale pending row; runs/signoff.csv written (signoff_clean.rst)
+clean_signoff_a1,2026-12-24,b8c5dc6 clean clone,A1 GDS and full sign-off,0.047,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite_a1 with 30 checks; figures recorded (signoff_clean.rst)
+a0_pass,2026-12-24,ff2ed6f on the clean run's A0 layout,full sign-off,0.050,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite with 30 checks; record within 2% of runs/signoff.csv

@@ -100,3 +100,19 @@ base layer). Of the bad-input tests, the clock slew one failed to run: the
 check read the modes from ``signoff/vauxite.toml``, which had just been split
 into an included common file. The check now follows the includes (commit
 3984f78), and ``make checks`` was run again in the same clone after that fix.
+
+Revision A0 again, with the record
+----------------------------------
+
+With ``runs/signoff.csv`` committed and the stale row removed,
+``signoff run signoff/vauxite.toml`` ran once more (run a0-pass, 8 cores) on
+the working checkout's A0 layout, whose final netlist is byte-identical to the
+clean run's:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vauxite: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+This PASS comes from a run of its own, not from the single ``make signoff``
+of the clean checkout.
