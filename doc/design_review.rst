@@ -154,4 +154,5 @@ here are those of the top-level testbench (``+test=NAME``).
        its change. The 1.0 um spacing keeps setup positive even with the fill
        taken as grounded. Metal2 to Metal4 stay below 35% and are left to
        the chip's density plan.
-     - runs/fill.rst (runs fill10, a0-fill10, a1-fill10, ``make fill-timing``)
+     - runs/fill.rst (runs fill10, a0-fill10, a1-fill10, ``make fill-timing``),
+       run release-1.0 (both revisions, clean checkout)

@@ -136,8 +136,9 @@ layers that differ and no base layer.
 Not done
 --------
 
-- No single clean-checkout ``make signoff`` has been run with fill. Runs
-  fill10, a0-fill10 and a1-fill10 were made on the working build, in which
-  the fill stage and A1's ECO were started by hand from the kept ECO
-  database.
+- Runs fill10, a0-fill10 and a1-fill10 were made on the working build, in
+  which the fill stage and A1's ECO were started by hand from the kept ECO
+  database. The clean-checkout ``make signoff`` of run release-1.0 later
+  rebuilt both revisions with the fill stage and gave the same figures
+  (runs/signoff_release.rst).
 - The effect of floating fill was not extracted. Only the grounded bound was.

@@ -27,3 +27,9 @@ a1-fill10,2026-12-24,f1f47ea working build,full sign-off of A1 with refill,0.047
 margins-fill10,2026-12-24,f1f47ea working build,slow-corner setup by unit (one STA session),0.050,,,,,,feed-forward lanes 0.050 (scan data pin) and 0.196 (D pin); feedback lanes 0.256; recursion loop 0.548; decoder 0.754; alignment 0.705; script not committed
 a0-release-trial,2026-12-24,f1f47ea working build,signoff run --release of A0 (4 threads),0.050,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite with 30 checks; the same verdict as a0-fill10; DRC ran without the kit's extra rules (a release of over 10000 cells leaves them out); a trial and not the release
 a1-release-trial,2026-12-24,f1f47ea working build,signoff run --release of A1 (6 threads),0.047,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite_a1 with 31 checks; the same verdict as a1-fill10; DRC without the kit's extra rules; a trial and not the release
+formal-mutant,2026-12-24,e740590 working checkout,sh tests/formal/run_mutant.sh,,,,,,,all 6 tasks as expected: the traceback survivor proved invisible at the decoder and back-end ports (k-induction depth 16); the stuck-at-0 mutant fails the same miters; 13 min 32 s
+metric-bound-bmc,2026-12-24,adf1400 scratch,BMC of metric_bound on one decoder,,,,,,,exploratory and not committed; fails at step 10 only with equalizer strobes outside phase 4 (not reachable); with the strobe held to phase 4 clean to depth 23 then stopped by its 25 min limit; unproved
+release-1.0 A0,2026-12-24,adf1400 clean checkout,make signoff SIGNOFF_FLAGS=--record (8 threads),0.050,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite with 29 checks (record written and not compared); DRC with extra rules 2066 s; runs/signoff.csv written byte-identical to the committed one
+release-1.0 A1,2026-12-24,adf1400 clean checkout,same make signoff,0.047,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite_a1 with 30 checks incl. frozen (record written); read-back of both packages and make checks PASS; whole run 2 h 31 min exit 0
+release-a0,2026-12-24,adf1400 clean checkout,signoff run --release of A0 (5 cores),0.050,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite with 30 checks; record 17 of 17; DRC without the kit's extra rules (release of over 10000 cells)
+release-a1,2026-12-24,adf1400 clean checkout,signoff run --release of A1 (9 cores),0.047,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite_a1 with 31 checks; the same verdict as the ordinary run
