@@ -18,11 +18,83 @@ relation as the block's constraints assume (``axi_clk`` generated from
 
 ``rst_n`` and ``axi_rst_n`` can be asserted at any time. Each passes a
 two-flop synchronizer in its own domain, and both clocks must run while a
-reset is asserted. The minimum lengths are in the interface description.
+reset is asserted. Hold ``rst_n`` low for at least 4 ``clk`` cycles and
+``axi_rst_n`` for at least 3 ``axi_clk`` cycles. The interface description
+gives what each reset clears and when the ports accept traffic again.
 
 In scan shift mode (``test_mode`` = 1, ``scan_en`` = 1) both clocks come from
 the tester at 20 ns, the resets act directly on the flops and every clock
 gate is open. Chains 0 to 6 shift on ``clk``, chain 7 on ``axi_clk``.
+
+Scan chains
+-----------
+
+The block has 8 scan chains, one for each ``scan_in`` and ``scan_out`` bit.
+They are stitched after placement. The ``clk`` flops are split into 7 strips
+from west to east, one chain each, and the 125 ``axi_clk`` flops form chain
+7 alone, so that no chain mixes the two clocks. Within a strip the order
+follows placement, from the flop nearest ``scan_in`` to the flop nearest
+``scan_out``. Spare flops are part of the chains. Every chain shifts
+without inversion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - first flop (after ``scan_in``)
+     - last flop (before ``scan_out``)
+   * - 0
+     - ``clk``
+     - 992
+     - ``u_align.ram_data_a[0]``
+     - ``u_align.fetched_a[18]``
+   * - 1
+     - ``clk``
+     - 992
+     - ``spare_002_0``
+     - ``spare_010_0``
+   * - 2
+     - ``clk``
+     - 992
+     - ``u_core_reset.stage[0]``
+     - ``spare_003_0``
+   * - 3
+     - ``clk``
+     - 992
+     - ``u_eq.tag_line[48]``
+     - ``spare_012_0``
+   * - 4
+     - ``clk``
+     - 992
+     - ``u_decoder.symbol_decoder[3]``
+     - ``u_decoder.output_count[7]``
+   * - 5
+     - ``clk``
+     - 992
+     - ``u_decoder.u_traceback.survivor_word[9]``
+     - ``u_decoder.u_traceback.survivor_word[0]``
+   * - 6
+     - ``clk``
+     - 993
+     - ``spare_005_0``
+     - ``u_decoder.latest_step[55]``
+   * - 7
+     - ``axi_clk``
+     - 125
+     - ``u_regs.setting_skew_value[2]``
+     - ``u_regs.coef_index[0]``
+
+The names are those of the final netlist, without the cell suffixes that
+synthesis adds (for example ``$_DFF_PN0_``). The full order of every chain is
+the flow's chain report, ``build/flow/reports/ihp-sg13g2/vauxite/base/scan_chains.txt``,
+which ``make signoff`` writes at placement. That report is not part of the
+hand-off package in release 1.0. ``scripts/scan_shift.sh``, run on the
+build of run release-1.0 with that report, traced the chains in the final
+netlists of both revisions and found them equal to it (run scan-order). A1
+keeps A0's chains, because its spare flops were already stitched. The
+longest chain sets the shift length to 993 cycles.
 
 Timing budgets
 --------------

@@ -33,3 +33,4 @@ release-1.0 A0,2026-12-24,adf1400 clean checkout,make signoff SIGNOFF_FLAGS=--re
 release-1.0 A1,2026-12-24,adf1400 clean checkout,same make signoff,0.047,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite_a1 with 30 checks incl. frozen (record written); read-back of both packages and make checks PASS; whole run 2 h 31 min exit 0
 release-a0,2026-12-24,adf1400 clean checkout,signoff run --release of A0 (5 cores),0.050,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite with 30 checks; record 17 of 17; DRC without the kit's extra rules (release of over 10000 cells)
 release-a1,2026-12-24,adf1400 clean checkout,signoff run --release of A1 (9 cores),0.047,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite_a1 with 31 checks; the same verdict as the ordinary run
+scan-order,2026-12-24,adf1400 clean checkout build,scripts/scan_shift.sh on the final A0 and A1 netlists with the placement chain report,,,,,,,PASS for both: chains equal to the report and all 8 shift; make checks had read the report from the ECO reports folder where none is written so its comparison was skipped without a message

@@ -139,3 +139,14 @@ Not checked
   the run record of the metal fill.
 - The GDS files and the layer comparison report of the hand-off packages are
   not read back.
+- The scan shift check of ``make checks`` read the chain report from the
+  ECO's reports folder, where none is written, so it did not compare the
+  netlist's chains with the flow's report and said nothing about it. The
+  comparison was then run by hand on this build with the placement's report
+  (run scan-order) and passed for both revisions:
+
+  .. code-block:: text
+
+     scan-shift: 7070 of 7070 scan flops on the chains
+     scan-shift: build/flow/reports/ihp-sg13g2/vauxite/base/scan_chains.txt agrees with the netlist
+     scan-shift: PASS

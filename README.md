@@ -87,6 +87,13 @@ These items stay open at the release. None of them is a sign-off miss.
 - The design's assertion `metric_bound` (path metrics within 96 after
   normalization) is not proved. A bounded run with the equalizer's strobe
   timing was clean to depth 23 only (runs/mutants.rst).
+- `make checks` runs the scan shift check on the final layout with the
+  reports folder of the ECO, where no chain report is written, so it skipped
+  the comparison of the netlist's chains with the flow's chain report without
+  a message. Run by hand with the placement's report, the comparison passed
+  for both revisions (run scan-order). The check is unchanged in release 1.0.
+- The flow's scan chain report is not part of the hand-off package. The
+  integration notes give each chain's length, clock and end flops.
 - The bench runs take 43 s in all against the 40 s at which sign-off warns
   that gatesim and mutants get slow (run release-1.0).
 
