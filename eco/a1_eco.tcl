@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set out $::env(RESULTS_DIR)
 
-# A0's metal fill on Metal1 to Metal5 makes way for the new wires: take it all out here and fill those
-# layers again with the same rules once the change is routed, so that the result repeats exactly.
+# A0's metal fill on Metal1 to Metal5 makes way for the new wires: take it all out here; the fill stage fills
+# those layers again with the same rules once the change is routed, so that the result repeats exactly.
 # TopMetal1 is a held layer of the revision and keeps A0's fill as it is.
 set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set removed 0
@@ -457,14 +457,7 @@ if {$changed} {
 
 puts "A1: antenna violations: [check_antennas -report_file $::env(REPORTS_DIR)/a1_antennas.log]"
 
-# Fill Metal1 to Metal5 again, with A0's rules for those layers (A1_FILL_RULES)
-density_fill -rules $::env(A1_FILL_RULES)
-set counts [dict create]
-foreach fill [$block getFills] {
-  dict incr counts [[$fill getTechLayer] getName]
-}
-foreach layer [lsort [dict keys $counts]] {
-  puts "A1: fill on $layer: [dict get $counts $layer] shapes"
-}
-write_db $out/6_1_fill.odb
-file copy -force $::env(A1_START_SDC) $out/6_1_fill.sdc
+# The fill stage fills Metal1 to Metal5 again with A0's rules for those layers and A0's protected nets
+# (flow/fill_keepout.py, flow/metal_fill.tcl)
+write_db $out/6_0_a1_eco.odb
+file copy -force $::env(A1_START_SDC) $out/6_0_a1_eco.sdc

@@ -87,18 +87,16 @@ a1-eco: eco $(A1_RESULTS)/1_2_yosys.v
 # Longest wire from a spare cell into a gate of the change, in um
 A1_RELAY_SPAN = 200
 
-# A0's fill rules without TopMetal1, whose fill A1 keeps
+# A0's fill rules and protected nets, without TopMetal1, whose fill A1 keeps
 A1_FILL_RULES = $(A1_RESULTS)/a1_fill.json
 
-$(A1_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb eco/a1_eco.tcl eco/eco.mk flow/fill.json
+$(A1_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb eco/a1_eco.tcl eco/eco.mk $(FILL_INPUTS)
 	mkdir -p $(A1_RESULTS)
 	$(PYTHON) -c "import json, sys; rules = json.load(open('flow/fill.json')); del rules['layers']['TopMetal1']; \
 	  json.dump(rules, open(sys.argv[1], 'w'), indent=1)" $(A1_FILL_RULES)
 	$(ORFS) FLOW_VARIANT=a1 run RUN_SCRIPT=$(abspath eco/a1_eco.tcl) RUN_LOG_NAME_STEM=6_0_a1_eco \
-	  A1_START=$(ECO_RESULTS)/6_final.odb A1_START_SDC=$(ECO_RESULTS)/6_final.sdc A1_RELAY_SPAN=$(A1_RELAY_SPAN) \
-	  A1_FILL_RULES=$(A1_FILL_RULES)
-	$(ORFS) FLOW_VARIANT=a1 do-6_report do-gds
-	cp $(A1_RESULTS)/6_1_fill.sdc $(A1_RESULTS)/6_final.sdc
+	  A1_START=$(ECO_RESULTS)/6_final.odb A1_START_SDC=$(ECO_RESULTS)/6_final.sdc A1_RELAY_SPAN=$(A1_RELAY_SPAN)
+	$(call FILL_STAGE,a1,$(A1_RESULTS),$(A1_RESULTS)/6_0_a1_eco.odb,$(A1_RESULTS)/6_0_a1_eco.sdc,$(A1_FILL_RULES),$(FILL_NETS_A0),1)
 	$(DATES) record $(FLOW_WORK) a1
 
 a1-bench: a1-rtl

@@ -74,36 +74,73 @@ $(ECO_RESULTS)/6_0_eco.odb: $(FINAL_RESULTS)/6_final.odb flow/eco_extract.tcl fl
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(FINAL_RESULTS) $(ECO_SETTINGS)
 	$(DATES) record $(FLOW_WORK) eco
 
-# Metal fill on the repaired block, then the final report, the GDS and the density of each layer
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_0_eco.odb flow/metal_fill.tcl flow/fill.json scripts/fill_density.py
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/metal_fill.tcl) RUN_LOG_NAME_STEM=6_1_metal_fill \
-	  FILL_SOURCE=$(ECO_RESULTS) FILL_RULES=$(abspath flow/fill.json)
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(PYTHON_EXE) scripts/fill_density.py $(ECO_RESULTS)/6_final.gds $(FLOW_WORK)/reports/ihp-sg13g2/vauxite/eco/fill_density
+# Metal fill, timing-aware: the nets whose slow-corner setup slack in func or shift mode is below the threshold
+# in flow/fill.json, and the clock nets, keep the wide spacing; the rest of each layer fills at the kit's spacing.
+FILL_MODES = func shift
+FILL_NETS_A0 = $(foreach mode,$(FILL_MODES),$(ECO_RESULTS)/fill_nets_$(mode).txt)
+FILL_INPUTS = flow/metal_fill.tcl flow/fill.json flow/fill_nets.tcl flow/fill_keepout.py scripts/fill_density.py
+
+# $(1) flow variant, $(2) its results folder, $(3) database to fill, $(4) its SDC, $(5) fill rules, $(6) protected nets,
+# $(7) 1 where the protected nets come from the other revision.
+# Then the final report, the GDS, and the kit's density deck on it, which fails the stage when a density rule on
+# Metal1 to Metal5 or TopMetal1 breaks (the GDS is then renamed, so that the stage runs again).
+define FILL_STAGE
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/fill_keepout.py) RUN_LOG_NAME_STEM=6_1_fill_keepout \
+	  FILL_DB=$(3) FILL_NETS="$(6)" FILL_RULES=$(5) FILL_KEEPOUT_DB=$(2)/6_1_keepout.odb FILL_NETS_OTHER_REVISION=$(7)
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/metal_fill.tcl) RUN_LOG_NAME_STEM=6_1_metal_fill \
+	  FILL_KEEPOUT_DB=$(2)/6_1_keepout.odb FILL_RULES=$(5) FILL_SDC=$(4)
+	rm -f $(2)/6_1_keepout.odb
+	$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+	cp $(2)/6_1_fill.sdc $(2)/6_final.sdc
+	$(PYTHON_EXE) scripts/fill_density.py $(2)/6_final.gds $(FLOW_WORK)/reports/ihp-sg13g2/vauxite/$(1)/fill_density \
+	  || { mv $(2)/6_final.gds $(2)/6_final.gds.density_failed; exit 1; }
+endef
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_0_eco.odb $(FILL_INPUTS)
+	rm -f $(ECO_RESULTS)/fill_slow.spef
+	for mode in $(FILL_MODES); do \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/fill_nets.tcl) RUN_LOG_NAME_STEM=6_1_fill_nets_$$mode \
+	    FILL_DB=$(ECO_RESULTS)/6_0_eco.odb FILL_SPEF=$(ECO_RESULTS)/fill_slow.spef FILL_MODE=$$mode \
+	    FILL_SDC=$(abspath constraints)/vauxite_$$mode.sdc FILL_RULES=$(abspath flow/fill.json) \
+	    FILL_NETS_OUT=$(ECO_RESULTS)/fill_nets_$$mode.txt || exit 1; \
+	done
+	$(call FILL_STAGE,eco,$(ECO_RESULTS),$(ECO_RESULTS)/6_0_eco.odb,$(ECO_RESULTS)/6_0_eco.sdc,$(abspath flow/fill.json),$(FILL_NETS_A0),0)
 	$(DATES) record $(FLOW_WORK) fill
 
-# Setup and hold at each corner as extracted and with the fill drawn as grounded wires
-FILL_TIMING ?= $(abspath build/fill-timing)
+# Setup and hold at each corner and in each mode, as extracted and with the fill drawn as grounded wires,
+# of A0 (FILL_TIMING_VARIANT=eco) or A1 (a1), with the total signal capacitance of each extraction
+FILL_TIMING_VARIANT ?= eco
+FILL_TIMING ?= $(abspath build/fill-timing/$(FILL_TIMING_VARIANT))
+FILL_TIMING_TARGET = $(if $(filter a1,$(FILL_TIMING_VARIANT)),a1-eco,eco)
 
-fill-timing: eco
+fill-timing: $(FILL_TIMING_TARGET)
+	rm -rf $(FILL_TIMING)
 	mkdir -p $(FILL_TIMING)
-	for corner in slow fast; do for grounded in 0 1; do \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/fill_timing.tcl) RUN_LOG_NAME_STEM=fill_timing_$${corner}_$$grounded \
-	    FILL_TIMING_ODB=$(ECO_RESULTS)/6_final.odb FILL_TIMING_SDC=$(abspath constraints/vauxite_func.sdc) \
+	for corner in slow fast; do for grounded in 0 1; do for mode in $(FILL_MODES); do \
+	  $(ORFS) FLOW_VARIANT=$(FILL_TIMING_VARIANT) run RUN_SCRIPT=$(abspath flow/fill_timing.tcl) \
+	    RUN_LOG_NAME_STEM=fill_timing_$${corner}_$${mode}_$$grounded \
+	    FILL_TIMING_ODB=$(FLOW_WORK)/results/ihp-sg13g2/vauxite/$(FILL_TIMING_VARIANT)/6_final.odb \
+	    FILL_TIMING_SDC=$(abspath constraints)/vauxite_$$mode.sdc FILL_TIMING_MODE=$$mode \
 	    FILL_TIMING_CORNER=$$corner FILL_TIMING_GROUNDED=$$grounded FILL_TIMING_OUT=$(FILL_TIMING) \
-	    > $(FILL_TIMING)/$${corner}_$$grounded.log 2>&1 || exit 1; \
-	done; done
-	grep -h -E "^(Fill timing: .* corner|worst slack m)" $(FILL_TIMING)/*.log | tee $(FILL_TIMING)/summary.txt
-	test $$(grep -c "^worst slack m" $(FILL_TIMING)/summary.txt) -eq 8
+	    > $(FILL_TIMING)/$${corner}_$${mode}_$$grounded.log 2>&1 || exit 1; \
+	done; done; done
+	for spef in $(FILL_TIMING)/*.spef; do \
+	  awk -v name=$$(basename $$spef .spef) '/^\*C_UNIT/ {unit = $$3} /^\*D_NET/ {total += $$3; nets++} \
+	    END {if (unit != "PF" || nets == 0) exit 1; printf "signal capacitance %s %.1f pF over %d nets\n", name, total, nets}' $$spef \
+	    || { echo "fill-timing: no capacitance unit or net in $$spef"; exit 1; }; \
+	done | tee $(FILL_TIMING)/capacitance.txt
+	grep -h -E "^(Fill timing: .* corner|worst slack m|tns |unit )" $(FILL_TIMING)/*.log | tee $(FILL_TIMING)/summary.txt
+	test $$(grep -c "^worst slack m" $(FILL_TIMING)/summary.txt) -eq 16
 
-# Hand-off views: GDS, abstract, netlist, constraints by mode, parasitics and timing models by corner, spare-cell map
+# Hand-off views: GDS, abstract, netlist, constraints by mode, parasitics and timing models by corner, spare-cell map,
+# scan chain report (the placement's, which both revisions keep)
 HANDOFF ?= $(abspath build/handoff)
 
 # $(1) flow variant, $(2) folder
 define HANDOFF_VIEWS
 	mkdir -p $(2)
 	cp $(FLOW_WORK)/results/ihp-sg13g2/vauxite/$(1)/6_final.gds $(2)/vauxite.gds
+	cp $(FLOW_WORK)/reports/ihp-sg13g2/vauxite/base/scan_chains.txt $(2)/vauxite_scan_chains.txt
 	SPARE_ODB=$(FLOW_WORK)/results/ihp-sg13g2/vauxite/$(1)/6_final.odb SPARE_MAP=$(2)/vauxite_spares.csv openroad -no_init -no_splash -threads 1 -exit scripts/spare_map.tcl
 	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/handoff_views.tcl) RUN_LOG_NAME_STEM=handoff_views HANDOFF_DIR=$(2)
 	for mode in func shift; do \

@@ -1,12 +1,16 @@
 # Metal fill of the routed block
 
-# Fill with the project's own rules (flow/fill.json), typed from the kit's filler rules: Metal1 to Metal5
-# filler 1.00 to 5.00 um wide, 0.42 um from fill and metal; TopMetal1 filler 5.00 to 10.00 um wide, 3.00 um
-# from fill and metal. Fill keeps 1.0 um (TopMetal1 4.0 um) from wires, pins and obstructions, which limits its
-# coupling to signal wires, and 1.0 um (3.0 um) from the die edge for the chip's own shapes there.
-# TopMetal2, Activ and GatPoly fill are left to the chip.
-read_db $::env(FILL_SOURCE)/6_0_eco.odb
+# Fill with the project's own rules (flow/fill.json; its "reason" entries give the source of each figure).
+# The input (FILL_KEEPOUT_DB) is the block with the special net fill_keepout, which flow/fill_keepout.py draws
+# around the protected nets; density_fill keeps its space from that net as from any other shape, and the net
+# is taken out again before the database is written. TopMetal2, Activ and GatPoly fill are left to the chip.
+read_db $::env(FILL_KEEPOUT_DB)
 set block [ord::get_db_block]
+set keepout [$block findNet fill_keepout]
+if {$keepout eq "NULL" || $keepout eq ""} {
+  puts "FILL: ERROR the input has no net fill_keepout"
+  exit 1
+}
 
 proc fill_counts {block} {
   set counts [dict create]
@@ -30,6 +34,11 @@ if {$before > 0} {
   puts "FILL: the source has $before fill shapes"
 }
 density_fill -rules $::env(FILL_RULES)
+odb::dbNet_destroy $keepout
+if {[$block findNet fill_keepout] ne "NULL" && [$block findNet fill_keepout] ne ""} {
+  puts "FILL: ERROR the net fill_keepout is still in the block"
+  exit 1
+}
 
 lassign [fill_counts $block] counts areas
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -51,4 +60,4 @@ if {[dict exists $counts TopMetal2]} {
   exit 1
 }
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(FILL_SOURCE)/6_0_eco.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(FILL_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -2,14 +2,15 @@
 
 CHECKS_BUILD ?= build/checks
 CHECKS_RESULTS ?= $(or $(FLOW_RESULTS),build/flow/results/ihp-sg13g2/vauxite/base)
-CHECKS_REPORTS ?= $(subst /results/,/reports/,$(CHECKS_RESULTS))
+# The flow writes the chain report at placement, which both revisions keep
+CHECKS_CHAIN_REPORT ?= build/flow/reports/ihp-sg13g2/vauxite/base/scan_chains.txt
 CHECKS_DATABASE ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 LATENCY_A0_RUNS ?= build/signoff/vauxite/bench
 LATENCY_A1_RUNS ?= build/signoff/vauxite_a1/bench
 CHECK_CASES = tests/cases/checks
 
 # The block is closed flat as one level, so flat timing across a hierarchy has no check of its own
-OWN_CHECKS = scan-shift x-after-reset targets latency-equal clock-slew layer-compare
+OWN_CHECKS = scan-shift x-after-reset targets latency-equal clock-slew layer-compare fill-density
 OWN_DETECTS = $(addsuffix -detects,$(OWN_CHECKS))
 
 export CHECKS_BUILD
@@ -35,7 +36,7 @@ own-checks-detects:
 
 # Scan shift through every chain of the final netlist, or of the latest database until routing
 scan-shift:
-	FLOW_RESULTS=$(CHECKS_RESULTS) FLOW_REPORTS=$(CHECKS_REPORTS) scripts/scan_shift.sh
+	FLOW_RESULTS=$(CHECKS_RESULTS) SCAN_CHAIN_REPORT=$(CHECKS_CHAIN_REPORT) scripts/scan_shift.sh
 
 # Four-state simulation of the RTL through both resets
 x-after-reset:
@@ -55,12 +56,25 @@ clock-slew:
 	@[ -n "$(CHECKS_DATABASE)" ] || { echo "clock-slew: FAIL, no database in $(CHECKS_RESULTS)"; exit 1; }
 	scripts/check_clock_slew.sh $(CHECKS_DATABASE) constraints
 
+# The kit's density deck on both revisions' GDS, as the fill stages ran it: every density rule on Metal1 to
+# Metal5 and TopMetal1 holds
+FILL_DENSITY_REPORTS ?= build/flow/reports/ihp-sg13g2/vauxite
+fill-density:
+	@status=0; for variant in eco a1; do \
+	  echo "fill-density: $$variant"; \
+	  $(PYTHON) scripts/fill_density.py --judge $(FILL_DENSITY_REPORTS)/$$variant/fill_density/run.log \
+	    $$(ls $(FILL_DENSITY_REPORTS)/$$variant/fill_density/*.lyrdb 2>/dev/null | head -1) || status=1; \
+	done; exit $$status
+
 # Each target below passes only when its check rejects a bad input
 scan-shift-detects:
 	@mkdir -p $(CHECKS_BUILD)
-	! FLOW_RESULTS=$(CHECKS_RESULTS) FLOW_REPORTS=$(CHECKS_REPORTS) \
+	! FLOW_RESULTS=$(CHECKS_RESULTS) SCAN_CHAIN_REPORT=$(CHECKS_CHAIN_REPORT) \
 	  scripts/scan_shift.sh $(CHECK_CASES)/scan_shift_enable_tied.tcl > $(CHECKS_BUILD)/scan_shift_detects.log 2>&1
 	grep -E "^scan-shift: chain 3 .* bits wrong" $(CHECKS_BUILD)/scan_shift_detects.log
+	! FLOW_RESULTS=$(CHECKS_RESULTS) SCAN_CHAIN_REPORT=$(CHECKS_BUILD)/no_scan_chains.txt \
+	  scripts/scan_shift.sh > $(CHECKS_BUILD)/scan_shift_detects_no_report.log 2>&1
+	grep "^scan-shift: FAIL, no chain report at" $(CHECKS_BUILD)/scan_shift_detects_no_report.log
 
 x-after-reset-detects:
 	@mkdir -p $(CHECKS_BUILD)
@@ -91,3 +105,11 @@ clock-slew-detects:
 	! scripts/check_clock_slew.sh $(CHECKS_DATABASE) $(CHECKS_BUILD)/clock_slew_case/constraints \
 	  > $(CHECKS_BUILD)/clock_slew_detects.log 2>&1
 	grep -E "^clock-slew: (func|shift) mode, (slow|fast) corner: [0-9]+ pins over their limit" $(CHECKS_BUILD)/clock_slew_detects.log
+
+# The density deck's log and report of the release 1.0 fill on A0, in which Metal2 to Metal4 break their rules
+fill-density-detects:
+	@mkdir -p $(CHECKS_BUILD)
+	! $(PYTHON) scripts/fill_density.py --judge $(CHECK_CASES)/fill_density_1_0/run.log \
+	  $(CHECK_CASES)/fill_density_1_0/density.lyrdb > $(CHECKS_BUILD)/fill_density_detects.log 2>&1
+	grep "^fill-density: FAIL M2Fil.h on Metal2: " $(CHECKS_BUILD)/fill_density_detects.log
+	grep "^fill-density: FAIL M3.j on Metal3" $(CHECKS_BUILD)/fill_density_detects.log

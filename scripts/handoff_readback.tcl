@@ -29,7 +29,7 @@ proc read_view {label body} {
 }
 
 # Check that the package holds this corner's files
-set shared_files {vauxite.gds vauxite.lef vauxite.v vauxite_func.sdc vauxite_shift.sdc vauxite_spares.csv}
+set shared_files {vauxite.gds vauxite.lef vauxite.v vauxite_func.sdc vauxite_shift.sdc vauxite_spares.csv vauxite_scan_chains.txt}
 set corner_files [list vauxite_$corner.lib vauxite_$corner.spef]
 foreach name [concat $shared_files $corner_files] {
   if {![file isfile [file join $package $name]]} {
@@ -38,7 +38,7 @@ foreach name [concat $shared_files $corner_files] {
 }
 
 # List the views that no session reads back
-set read_patterns {vauxite.lef vauxite.v vauxite_*.lib vauxite_*.spef vauxite_*.sdc vauxite_spares.csv}
+set read_patterns {vauxite.lef vauxite.v vauxite_*.lib vauxite_*.spef vauxite_*.sdc vauxite_spares.csv vauxite_scan_chains.txt}
 set unread {}
 foreach path [lsort [glob -nocomplain -directory $package -type f *]] {
   set name [file tail $path]
@@ -252,6 +252,34 @@ if {$linked && [file isfile $map_path]} {
     }
     puts "handoff-readback: read vauxite_spares.csv, [expr {[llength $rows] - 1}] spare cells"
   }
+}
+
+# Check the scan chain report against the netlist: every listed flop is there
+set chains_path [file join $package vauxite_scan_chains.txt]
+if {$linked && [file isfile $chains_path]} {
+  set stream [open $chains_path]
+  set chains 0
+  set flops 0
+  set wrong {}
+  while {[gets $stream line] >= 0} {
+    set line [string trim $line]
+    if {[string match "chain *" $line]} {
+      incr chains
+    } elseif {$line ne "" && $chains > 0} {
+      incr flops
+      set name [string map {\\ {}} $line]
+      if {[$block findInst $name] eq "NULL"} {
+        lappend wrong $name
+      }
+    }
+  }
+  close $stream
+  if {$chains == 0 || $flops == 0} {
+    miss "vauxite_scan_chains.txt lists no chain"
+  } elseif {[llength $wrong] > 0} {
+    miss "[llength $wrong] flops of vauxite_scan_chains.txt are not in the netlist, first [lindex $wrong 0]"
+  }
+  puts "handoff-readback: read vauxite_scan_chains.txt, $chains chains, $flops flops"
 }
 
 # Report the corner

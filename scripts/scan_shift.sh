@@ -3,7 +3,8 @@
 
 set -u -o pipefail
 results=${FLOW_RESULTS:-build/flow/results/ihp-sg13g2/vauxite/base}
-reports=${FLOW_REPORTS:-build/flow/reports/ihp-sg13g2/vauxite/base}
+# The chain report that the flow writes at placement; both revisions keep A0's placement and chains
+chain_report=${SCAN_CHAIN_REPORT:-build/flow/reports/ihp-sg13g2/vauxite/base/scan_chains.txt}
 build=${CHECKS_BUILD:-build/checks}/scan_shift
 edit_script=""
 if [ $# -gt 0 ]; then
@@ -20,6 +21,7 @@ fail() {
 
 rm -rf "$build"
 mkdir -p "$build"
+[ -f "$chain_report" ] || fail "no chain report at $chain_report"
 
 # Take the final netlist, or write one from the latest database until the design is routed
 final=0
@@ -54,10 +56,8 @@ yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $bui
   || fail "no cell models from $liberty"
 
 # Trace the chains in the netlist and compare them with the flow's report
-report_option=""
-[ -f "$reports/scan_chains.txt" ] && report_option="--report $reports/scan_chains.txt"
-python3 scripts/trace_scan_chains.py "$netlist" --cells $models $report_option --out "$build/chains.hex" \
-  || fail "the chains in $netlist are not whole"
+python3 scripts/trace_scan_chains.py "$netlist" --cells $models --report "$chain_report" --out "$build/chains.hex" \
+  || fail "the chains in $netlist are not whole or differ from $chain_report"
 
 # Build the bench on the netlist
 echo "scan-shift: building with $(verilator --version)"
