@@ -87,8 +87,10 @@ a1-eco: eco $(A1_RESULTS)/1_2_yosys.v
 # Longest wire from a spare cell into a gate of the change, in um
 A1_RELAY_SPAN = 200
 
-# A0's fill rules and protected nets, without TopMetal1, whose fill A1 keeps
+# A0's fill rules without TopMetal1, whose fill A1 keeps. A1 protects A0's nets and, by the same rule, the nets
+# that its own timing before fill selects, among them those of the change.
 A1_FILL_RULES = $(A1_RESULTS)/a1_fill.json
+FILL_NETS_A1 = $(foreach mode,$(FILL_MODES),$(A1_RESULTS)/fill_nets_$(mode).txt)
 
 $(A1_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb eco/a1_eco.tcl eco/eco.mk $(FILL_INPUTS)
 	mkdir -p $(A1_RESULTS)
@@ -96,7 +98,8 @@ $(A1_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb eco/a1_eco.tcl eco/eco.mk 
 	  json.dump(rules, open(sys.argv[1], 'w'), indent=1)" $(A1_FILL_RULES)
 	$(ORFS) FLOW_VARIANT=a1 run RUN_SCRIPT=$(abspath eco/a1_eco.tcl) RUN_LOG_NAME_STEM=6_0_a1_eco \
 	  A1_START=$(ECO_RESULTS)/6_final.odb A1_START_SDC=$(ECO_RESULTS)/6_final.sdc A1_RELAY_SPAN=$(A1_RELAY_SPAN)
-	$(call FILL_STAGE,a1,$(A1_RESULTS),$(A1_RESULTS)/6_0_a1_eco.odb,$(A1_RESULTS)/6_0_a1_eco.sdc,$(A1_FILL_RULES),$(FILL_NETS_A0),1)
+	$(call FILL_PROTECT,a1,$(A1_RESULTS),$(A1_RESULTS)/6_0_a1_eco.odb,$(A1_FILL_RULES))
+	$(call FILL_STAGE,a1,$(A1_RESULTS),$(A1_RESULTS)/6_0_a1_eco.odb,$(A1_RESULTS)/6_0_a1_eco.sdc,$(A1_FILL_RULES),$(FILL_NETS_A0) $(FILL_NETS_A1),1)
 	$(DATES) record $(FLOW_WORK) a1
 
 a1-bench: a1-rtl

@@ -81,7 +81,7 @@ FILL_NETS_A0 = $(foreach mode,$(FILL_MODES),$(ECO_RESULTS)/fill_nets_$(mode).txt
 FILL_INPUTS = flow/metal_fill.tcl flow/fill.json flow/fill_nets.tcl flow/fill_keepout.py scripts/fill_density.py
 
 # $(1) flow variant, $(2) its results folder, $(3) database to fill, $(4) its SDC, $(5) fill rules, $(6) protected nets,
-# $(7) 1 where the protected nets come from the other revision.
+# $(7) 1 where some of the protected nets come from the other revision.
 # Then the final report, the GDS, and the kit's density deck on it, which fails the stage when a density rule on
 # Metal1 to Metal5 or TopMetal1 breaks (the GDS is then renamed, so that the stage runs again).
 define FILL_STAGE
@@ -96,14 +96,20 @@ define FILL_STAGE
 	  || { mv $(2)/6_final.gds $(2)/6_final.gds.density_failed; exit 1; }
 endef
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_0_eco.odb $(FILL_INPUTS)
-	rm -f $(ECO_RESULTS)/fill_slow.spef
+# The protected nets of a database before fill: $(1) flow variant, $(2) its results folder, $(3) the database,
+# $(4) fill rules. Writes $(2)/fill_nets_MODE.txt.
+define FILL_PROTECT
+	rm -f $(2)/fill_slow.spef
 	for mode in $(FILL_MODES); do \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/fill_nets.tcl) RUN_LOG_NAME_STEM=6_1_fill_nets_$$mode \
-	    FILL_DB=$(ECO_RESULTS)/6_0_eco.odb FILL_SPEF=$(ECO_RESULTS)/fill_slow.spef FILL_MODE=$$mode \
-	    FILL_SDC=$(abspath constraints)/vauxite_$$mode.sdc FILL_RULES=$(abspath flow/fill.json) \
-	    FILL_NETS_OUT=$(ECO_RESULTS)/fill_nets_$$mode.txt || exit 1; \
+	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/fill_nets.tcl) RUN_LOG_NAME_STEM=6_1_fill_nets_$$mode \
+	    FILL_DB=$(3) FILL_SPEF=$(2)/fill_slow.spef FILL_MODE=$$mode \
+	    FILL_SDC=$(abspath constraints)/vauxite_$$mode.sdc FILL_RULES=$(4) \
+	    FILL_NETS_OUT=$(2)/fill_nets_$$mode.txt || exit 1; \
 	done
+endef
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_0_eco.odb $(FILL_INPUTS)
+	$(call FILL_PROTECT,eco,$(ECO_RESULTS),$(ECO_RESULTS)/6_0_eco.odb,$(abspath flow/fill.json))
 	$(call FILL_STAGE,eco,$(ECO_RESULTS),$(ECO_RESULTS)/6_0_eco.odb,$(ECO_RESULTS)/6_0_eco.sdc,$(abspath flow/fill.json),$(FILL_NETS_A0),0)
 	$(DATES) record $(FLOW_WORK) fill
 
