@@ -6,7 +6,8 @@
 # special wire of the net fill_keepout. density_fill keeps its ordinary space from that net, so the fill keeps
 # protected_space from the protected nets. On such a layer it also draws the shapes of the protected nets on the
 # routing layers directly above and below, widened by protected_space_adjacent less space_to_non_fill, so that
-# no fill lies over or under a protected wire. flow/metal_fill.tcl takes the net out again after the fill.
+# no fill lies over or under a protected wire. The strong nets (flow/fill_nets.tcl) keep strong_space from fill
+# on every layer of the settings' "strong_layers", wherever their shapes lie. flow/metal_fill.tcl takes the net out again after the fill.
 # Writes FILL_KEEPOUT_DB. A protected net that is not in the block fails the step, except with
 # FILL_NETS_OTHER_REVISION=1 (revision A1, which takes A0's list), where such nets are listed.
 import json
@@ -32,7 +33,10 @@ def read_nets(paths):
             if line.startswith("#") or not line.strip():
                 continue
             name, reason = line.split(maxsplit=1)
-            nets.setdefault(name, set()).add(reason.split()[0])
+            reason = reason.split()[0]
+            nets.setdefault(name, set()).add(reason)
+            if reason == "strong":
+                nets[name].add("slack")
     return nets
 
 
@@ -63,19 +67,39 @@ def main():
                       if name in widen_adjacent else f"{name} {value / dbu:.2f}" for name, value in widen.items()))
     if not widen:
         fail("no layer has a protected_space wider than its space_to_non_fill")
+    # The strong nets' corridor on every layer named, in database units
+    protect = rules["protect"]
+    corridor = {}
+    for layer in rules["layers"].values():
+        if layer["name"] in protect["strong_layers"]:
+            extra = protect["strong_space"] - layer["non-opc"]["space_to_non_fill"]
+            if extra < 0:
+                fail(f"{layer['name']}: strong_space is below space_to_non_fill")
+            corridor[layer["name"]] = int(round(extra * dbu))
+    if set(corridor) != set(protect["strong_layers"]):
+        fail("a layer of strong_layers has no fill settings")
     if block.findNet(KEEPOUT_NET):
         fail(f"the block already has a net {KEEPOUT_NET}")
 
     keepout = odb.dbNet_create(block, KEEPOUT_NET)
     keepout.setSpecial()
     swire = odb.dbSWire_create(keepout, "ROUTED")
-    counts = {name: 0 for name in widen}
+    counts = {name: 0 for name in set(widen) | set(corridor)}
     missing = []
     unrouted = 0
 
     routing = {layer.getRoutingLevel(): layer for layer in tech.getLayers() if layer.getType() == "ROUTING"}
 
+    def add_strong(x1, y1, x2, y2):
+        for name, grow in corridor.items():
+            odb.dbSBox_create(swire, fill_layers[name], x1 - grow, y1 - grow, x2 + grow, y2 + grow, "NONE")
+            counts[name] += 1
+
+    fill_layers = {name: tech.findLayer(name) for name in corridor}
+
     def add(layer, x1, y1, x2, y2):
+        if strong_net:
+            add_strong(x1, y1, x2, y2)
         grow = widen.get(layer.getName())
         if grow is not None:
             odb.dbSBox_create(swire, layer, x1 - grow, y1 - grow, x2 + grow, y2 + grow, "NONE")
@@ -93,6 +117,7 @@ def main():
         if net is None:
             missing.append(name)
             continue
+        strong_net = "strong" in nets[name]
         wire = net.getWire()
         if wire is None:
             unrouted += 1
@@ -119,8 +144,9 @@ def main():
     elif missing:
         fail(f"{len(missing)} protected nets are not in the block, first {missing[0]}")
     slack = sum(1 for reasons in nets.values() if "slack" in reasons)
+    strong = sum(1 for reasons in nets.values() if "strong" in reasons)
     clock = sum(1 for reasons in nets.values() if "clock" in reasons)
-    print(f"Fill keep-out: {len(nets)} protected nets ({slack} by setup slack, {clock} clock nets, "
+    print(f"Fill keep-out: {len(nets)} protected nets ({slack} by setup slack, {strong} of them strong, {clock} clock nets, "
           f"{slack + clock - len(nets)} both), {unrouted} without wires")
     for name, count in counts.items():
         print(f"Fill keep-out: {name:<9} {count:7d} shapes")

@@ -2,7 +2,8 @@
 
 # Times the repaired block before fill at the slow corner in one mode (FILL_MODE, constraints in FILL_SDC)
 # and lists the nets that the fill settings protect (flow/fill.json, section "protect"): every net whose
-# worst setup slack is below the threshold, and every net of the clock network. Nets on no timed path
+# worst setup slack is below the threshold (marked strong below the second threshold), and every net of the
+# clock network. Nets on no timed path
 # (unconstrained, or held constant in the mode) are not listed. The first mode extracts
 # the block and writes FILL_SPEF; the next mode reads it again.
 read_db $::env(FILL_DB)
@@ -10,6 +11,7 @@ source [file join $::env(FLOW_DIR) cut_resistance.tcl]
 package require json
 set settings [json::json2dict [read [open $::env(FILL_RULES)]]]
 set threshold [dict get $settings protect setup_slack_below_ns]
+set strong [dict get $settings protect strong_below_ns]
 set mode $::env(FILL_MODE)
 
 if {![file exists $::env(FILL_SPEF)]} {
@@ -71,10 +73,16 @@ foreach clock [all_clocks] {
 }
 
 set out [open $::env(FILL_NETS_OUT) w]
-puts $out "# Nets kept at the wide fill spacing, $mode mode, slow corner: setup slack below $threshold ns, or clock"
+puts $out "# Nets kept at the wide fill spacing, $mode mode, slow corner: setup slack below $threshold ns\
+  (below $strong ns: strong), or clock"
 set slow 0
+set strong_count 0
 dict for {net slack} $slack_of {
-  if {$slack < $threshold} {
+  if {$slack < $strong} {
+    puts $out [format "%s strong %.4f" $net $slack]
+    incr slow
+    incr strong_count
+  } elseif {$slack < $threshold} {
     puts $out [format "%s slack %.4f" $net $slack]
     incr slow
   }
@@ -83,7 +91,8 @@ dict for {net _} $clock_nets {
   puts $out "$net clock"
 }
 close $out
-puts "Fill nets: $mode mode, [dict size $slack_of] timed nets, $slow below $threshold ns, [dict size $clock_nets] clock nets"
+puts "Fill nets: $mode mode, [dict size $slack_of] timed nets, $slow below $threshold ns ($strong_count below $strong ns),\
+  [dict size $clock_nets] clock nets"
 if {[dict size $slack_of] == 0 || [dict size $clock_nets] == 0} {
   puts "Fill nets: ERROR no timed net or no clock net was found"
   exit 1
