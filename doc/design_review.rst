@@ -99,8 +99,9 @@ here are those of the top-level testbench (``+test=NAME``).
        not budgeted.
      - minor
      - About 300 delay cells are budgeted along the macro pin edges.
-     - hold at the slow and fast corners in sign-off: after the hold ECO, one
-       or two SRAM inputs still miss by up to 16 ps (open)
+     - hold at the slow and fast corners in sign-off: the hold ECO on the
+       routed block mends the SRAM inputs that missed by up to 16 ps; worst
+       hold +0.063 ns at the fast corner in both revisions (run release-1.0)
    * - 11
      - In slot 0 of a field the slot count selects decoder 0, but the symbol
        288 slots earlier belongs to decoder 4, because a field is 4 modulo
@@ -150,9 +151,16 @@ here are those of the top-level testbench (``+test=NAME``).
        block, whose abstract obstructs those layers.
      - serious
      - A fill stage on the repaired database draws fill on Metal1 to Metal5
-       and TopMetal1, 1.0 um from wires, and A1 refills Metal1 to Metal5 after
-       its change. The 1.0 um spacing keeps setup positive even with the fill
-       taken as grounded. Metal2 to Metal4 stay below 35% and are left to
-       the chip's density plan.
-     - runs/fill.rst (runs fill10, a0-fill10, a1-fill10, ``make fill-timing``),
-       run release-1.0 (both revisions, clean checkout)
+       and TopMetal1, and A1 refills Metal1 to Metal5 after its change. In
+       release 1.0 it kept 1.0 um from every wire, and Metal2 to Metal4 stayed
+       below 35% with 800 um windows of Metal2 and Metal3 below 25%. Release
+       1.1 fills Metal2 to Metal4 at the kit's spacing and width, and keeps
+       the wide spacing, and no fill above or below, only on the nets below
+       0.8 ns of setup slack and on the clock nets; the nets below 0.3 ns keep
+       fill 3.0 um away on Metal1 to Metal5. The fill stage fails when
+       a density rule of Metal1 to Metal5 or TopMetal1 breaks; every such
+       rule passes in both revisions, and setup and hold stay positive with
+       the fill taken as grounded.
+     - runs/fill.rst (release 1.0), runs/fill_1_1.rst (release 1.1 fill,
+       ``make fill-timing``), run release-1.1 (both revisions, clean
+       checkout)

@@ -88,11 +88,11 @@ without inversion.
 
 The names are those of the final netlist, without the cell suffixes that
 synthesis adds (for example ``$_DFF_PN0_``). The full order of every chain is
-the flow's chain report, ``build/flow/reports/ihp-sg13g2/vauxite/base/scan_chains.txt``,
-which ``make signoff`` writes at placement. That report is not part of the
-hand-off package in release 1.0. ``scripts/scan_shift.sh``, run on the
-build of run release-1.0 with that report, traced the chains in the final
-netlists of both revisions and found them equal to it (run scan-order). A1
+in ``vauxite_scan_chains.txt`` of each hand-off package (see Hand-off views),
+a copy of the chain report that the flow writes at placement
+(``build/flow/reports/ihp-sg13g2/vauxite/base/scan_chains.txt``). ``make
+checks`` traces the chains in the final netlist of A0 and compares them with
+that report, and fails when the report is missing (scan-shift). A1
 keeps A0's chains, because its spare flops were already stitched. The
 longest chain sets the shift length to 993 cycles.
 
@@ -141,17 +141,46 @@ Metal fill and density
 ----------------------
 
 The block's GDS carries metal fill on Metal1 to Metal5 and TopMetal1
-(datatype 22), drawn on the final routed database by ``flow/metal_fill.tcl``
-with the rules in ``flow/fill.json``. Fill keeps 1.0 um from every wire, pin
-and obstruction on Metal1 to Metal5 and 4.0 um on TopMetal1, and 1.0 um
-(TopMetal1 3.0 um) from the die edge. The SRAMs' obstructions get no fill.
-You must not add fill inside the block's outline, because its LEF obstructs
-those layers. TopMetal2 fill and all Activ and GatPoly fill are yours to draw.
+(datatype 22), drawn on the final routed database by the fill stage
+(``flow/fill_nets.tcl``, ``flow/fill_keepout.py``, ``flow/metal_fill.tcl``)
+with the settings in ``flow/fill.json``, whose ``reason`` entries give the
+source of each figure. The fill is timing-aware:
 
-The kit's density rules are not part of the block's sign-off, because they
-also cover TopMetal2 and the base layers that only the chip fills. The kit's
-density deck, run on the A0 GDS by the fill stage, gives these global
-densities:
+- Metal2, Metal3 and Metal4 fill at the kit's own spacing, 0.42 um from
+  wires, pins, obstructions and other fill, with shapes from 5.0 um down to
+  the kit's minimum width of 1.0 um (Metal4 keeps 1.2 um between fill
+  shapes).
+- The protected nets keep 1.0 um from fill on their own layer, and no fill
+  lies over or under them on the next routing layer (their shapes, 0.42 um
+  wider on each side, keep it out). The fill stage chooses them on the
+  routed database before fill: every net whose worst setup slack at the slow
+  corner, in func or in shift mode, is below 0.8 ns, and every clock net.
+  The nets below 0.3 ns keep fill 3.0 um away on every layer from Metal1 to
+  Metal5. The lists are ``fill_nets_func.txt`` and ``fill_nets_shift.txt``
+  in ``build/flow/results/ihp-sg13g2/vauxite/eco/`` (``.../a1/`` for A1).
+  A1 protects A0's nets and, by the same rule, the nets that its own timing
+  before fill selects, among them those of its change.
+- Metal1, Metal5 and TopMetal1 keep the release 1.0 rules: 1.0 um from every
+  shape (TopMetal1 4.0 um).
+
+Fill stays inside the core area, 10 um inside the die edge. The SRAMs'
+obstructions get no fill. You must not add fill inside the block's outline,
+because its LEF obstructs those layers. TopMetal2 fill and all Activ and
+GatPoly fill are yours to draw.
+
+The fill stage runs the kit's density deck on the GDS and fails, naming the
+rule and the layer, when a density rule on Metal1 to Metal5 or TopMetal1
+breaks: the global rules (Mx.j and Mx.k, 35 to 60%; TM1.c and TM1.d, 25 to
+70%) and the rules on every 800 x 800 um window (MxFil.h and MxFil.k, 25 to
+75%). It reports the rules on TopMetal2, Activ and GatPoly without judging
+them. ``make checks`` judges the deck's results of both revisions again
+(fill-density). The kit's density rules stay off in the block's sign-off
+configuration, because the sign-off command would judge the TopMetal2 and
+base-layer rules too, which only the chip can meet.
+
+The deck gave these global densities on the A0 GDS; A1's figures and the
+lowest 800 um window of each layer are in the run record of the release 1.1
+fill:
 
 .. list-table::
    :header-rows: 1
@@ -159,43 +188,58 @@ densities:
    * - layer
      - kit's bounds
      - without fill
-     - with fill
+     - release 1.0 fill
+     - release 1.1 fill
    * - Metal1
      - 35 to 60%
      - 26.4%
      - 36.5%
+     - 36.4%
    * - Metal2
      - 35 to 60%
      - 12.3%
      - 24.5%
+     - 36.0%
    * - Metal3
      - 35 to 60%
      - 15.5%
      - 26.5%
+     - 38.4%
    * - Metal4
      - 35 to 60%
      - 10.0%
      - 32.6%
+     - 37.9%
    * - Metal5
      - 35 to 60%
      - 5.3%
      - 36.2%
+     - 35.3%
    * - TopMetal1
      - 25 to 70%
      - 5.8%
+     - 41.3%
      - 41.3%
    * - Activ
      - 35 to 55%
      - 34.5%
      - 34.5%
+     - 34.5%
 
-Metal2, Metal3 and Metal4 stay below the kit's global minimum of 35%, and
-some 800 um windows stay below 25% on Metal2 and Metal3 (MFil.h). The SRAMs
-obstruct Metal1 to Metal4 over 16% of the core (406,551 um2), and the
-block's own wires and the 1.0 um spacing around them take most of the rest. The chip's
-density over the whole die must make up for it. The wider spacing was chosen
-over density because fill couples to the wires (see the run record of the
-metal fill).
+Every global and window rule on Metal1 to Metal5 and TopMetal1 passes in
+both revisions, so the chip's density plan needs no share from the block on
+those layers. Metal5 passes by little (A1 35.1% against 35%): it keeps the
+release 1.0 fill rules, and the strong nets' corridor takes about 0.9 points
+from it. Activ (34.5%, AFil.g) and TopMetal2 (0%, TM2.c) break the
+kit's rules in the block's GDS and are left to the chip: TopMetal2 fill over
+the block, and Activ and GatPoly fill, which the block does not draw.
+
+Fill couples to the wires. Neither sign-off's extraction nor the flow's
+reads fill, so ``make fill-timing`` draws every fill shape as a grounded wire
+and extracts again, which bounds the fill's effect from above. With the
+release 1.1 fill so drawn, setup at the slow corner and hold at the slow and
+fast corners stay positive in both modes and both revisions (run record of
+the release 1.1 fill). The floating fill itself was not extracted.
 
 Pins
 ----
@@ -247,6 +291,12 @@ database. Both packages hold the files below. Run ``make handoff`` before
    * - ``vauxite_spares.csv``
      - spare-cell map (see Spare cells)
      - ``scripts/spare_map.tcl``
+   * - ``vauxite_scan_chains.txt``
+     - scan chains in shift order, from ``scan_in[N]`` to ``scan_out[N]``:
+       a line ``chain N`` and then one flop instance a line, as in the
+       netlist with escapes (see Scan chains)
+     - copy of the flow's chain report (``flow/scan_chains.tcl``), the same in
+       both revisions
    * - ``layer_compare.txt``
      - A1 only. Comparison of A0's and A1's GDS by layer
      - ``make layer-compare``, called by ``make handoff-a1``
@@ -269,7 +319,8 @@ and the netlist's top module have the same signal pins with the same
 directions. It then reads ``vauxite_CORNER.spef`` onto the netlist and checks
 that every driver with a load has parasitics, reads both SDC files, and
 checks that every row of ``vauxite_spares.csv`` names an instance of the
-netlist with the same library cell. A missing file, an error or a warning
+netlist with the same library cell, and that every flop of
+``vauxite_scan_chains.txt`` is an instance of the netlist. A missing file, an error or a warning
 while a file of the package is read, and any difference count as a miss. The target prints
 ``handoff-readback: PASS`` or ``handoff-readback: FAIL`` for each corner and
 for the whole package, and fails when a corner has a miss. The logs are in

@@ -24,7 +24,7 @@ handoff-readback-fill10,2026-12-24,884d398,make handoff-readback on both package
 checks-fill10,2026-12-24,884d398,make checks on the fill10 layouts,,,,,,,scan-shift x-after-reset targets clock-slew layer-compare and all bad-input tests pass; latency-equal failed on stale bench folders of an older run and passed on those of a0-fill10 and a1-fill10 (290 symbols)
 a0-fill10,2026-12-24,f1f47ea working build,full sign-off of A0 with 1.0 um fill,0.050,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite with 30 checks; DRC with extra rules 2146 s; figures equal to the run without fill (fill.rst)
 a1-fill10,2026-12-24,f1f47ea working build,full sign-off of A1 with refill,0.047,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite_a1 with 31 checks; frozen passed with the refill; DRC 2196 s
-margins-fill10,2026-12-24,f1f47ea working build,slow-corner setup by unit (one STA session),0.050,,,,,,feed-forward lanes 0.050 (scan data pin) and 0.196 (D pin); feedback lanes 0.256; recursion loop 0.548; decoder 0.754; alignment 0.705; script not committed
+margins-fill10,2026-12-24,f1f47ea working build,slow-corner setup by unit (one STA session),0.050,,,,,,figures dropped: they came from a script that was not committed; make fill-timing now reports the worst slack of each unit (runs/fill_1_1.rst)
 a0-release-trial,2026-12-24,f1f47ea working build,signoff run --release of A0 (4 threads),0.050,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite with 30 checks; the same verdict as a0-fill10; DRC ran without the kit's extra rules (a release of over 10000 cells leaves them out); a trial and not the release
 a1-release-trial,2026-12-24,f1f47ea working build,signoff run --release of A1 (6 threads),0.047,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite_a1 with 31 checks; the same verdict as a1-fill10; DRC without the kit's extra rules; a trial and not the release
 formal-mutant,2026-12-24,e740590 working checkout,sh tests/formal/run_mutant.sh,,,,,,,all 6 tasks as expected: the traceback survivor proved invisible at the decoder and back-end ports (k-induction depth 16); the stuck-at-0 mutant fails the same miters; 13 min 32 s
@@ -34,3 +34,15 @@ release-1.0 A1,2026-12-24,adf1400 clean checkout,same make signoff,0.047,0.000,0
 release-a0,2026-12-24,adf1400 clean checkout,signoff run --release of A0 (5 cores),0.050,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite with 30 checks; record 17 of 17; DRC without the kit's extra rules (release of over 10000 cells)
 release-a1,2026-12-24,adf1400 clean checkout,signoff run --release of A1 (9 cores),0.047,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite_a1 with 31 checks; the same verdict as the ordinary run
 scan-order,2026-12-24,adf1400 clean checkout build,scripts/scan_shift.sh on the final A0 and A1 netlists with the placement chain report,,,,,,,PASS for both: chains equal to the report and all 8 shift; make checks had read the report from the ECO reports folder where none is written so its comparison was skipped without a message
+fill10-b,2026-12-25,17ebe7e working build (release 1.0 fill script and rules from f7dd161),fill stage and density deck on the ECO database,0.0040,,0.0896,,,,"grounded-fill bound, slow and fast corner, func mode; deck: Metal2 24.46% (13 windows below 25%, lowest 19.0%), Metal3 26.49% (9 windows, lowest 20.9%), Metal4 32.63%; its deck log and report are the bad input of make fill-density-detects"
+fillu,2026-12-25,17ebe7e trial on base/6_final.odb (before the hold ECO),fill at 0.42 um on Metal2 to Metal4 with only clock nets protected,-0.0505,-0.0926,0.1154,,,,"grounded fill, slow corner, func mode; units lost up to 0.713 ns (alignment); deck: Metal2 40.11%, Metal3 42.32%, Metal4 58.82%"
+fillp4,2026-12-25,17ebe7e trial on base/6_final.odb,threshold 0.4 ns on the wire's own layer,,,,,,,"density only: 767 nets protected by slack; Metal2 40.41%, Metal4 59.36% (windows by scripts/fill_windows.py); not timed"
+fillp08,2026-12-25,17ebe7e trial on base/6_final.odb,threshold 0.8 ns on the wire's own layer; Metal4 1.2 um between fill,-0.0109,-0.0109,0.1103,,,,"grounded fill, slow corner, func mode; deck: Metal2 39.00%, Metal3 40.76%, Metal4 45.57%"
+fillp10,2026-12-25,17ebe7e trial on base/6_final.odb,threshold 1.0 ns on the wire's own layer,-0.0110,-0.0110,0.1094,,,,"grounded fill, slow corner, func mode; deck: Metal2 38.57%, Metal3 40.10%, Metal4 45.35%"
+filla08,2026-12-25,17ebe7e trial on base/6_final.odb,threshold 0.8 ns with no fill above or below protected wires,0.0111,,0.1226,,,,"grounded fill, slow corner, func mode; deck: Metal2 36.56%, Metal3 38.86%, Metal4 38.56%; the settings of commit 17ebe7e"
+filla10,2026-12-25,17ebe7e trial on base/6_final.odb,threshold 1.0 ns with no fill above or below protected wires,0.0114,,0.1169,,,,"grounded fill, slow corner, func mode; deck: Metal2 35.66%, Metal3 37.84%, Metal4 36.80%"
+fill-timing-17ebe7e,2026-12-25,17ebe7e working build,make fill-timing of A0 and A1,-0.6317,,0.0938,,,,"A0 +0.0049 setup, hold +0.0938 fast, 400.3 to 454.6 pF slow; A1 -0.6317 at spare_153_0/D because the change's nets were not protected; A0 deck Metal2 36.53%, Metal3 38.85%, Metal4 38.62%"
+fill-timing-a1-734e1a9,2026-12-25,734e1a9 working build,A1 refill with its own protected nets and make fill-timing of A1,-0.2065,,0.0940,,,,"10060 nets protected; the change path to spare_153_0/D still lost 0.31 ns with the fill grounded"
+s0-s1,2026-12-25,40277a2 settings on the working build (trials),strong tier below 0.3 ns (3.0 um on Metal1 to Metal5),0.0107,,,,,,"grounded fill, slow corner, func mode: A0 +0.0355, A1 +0.0107; deck: A0 Metal2 36.02% Metal5 35.31%, A1 Metal2 35.76% Metal5 35.09%"
+fill-timing-40277a2,2026-12-25,40277a2 working build,make fill-timing of A0 and A1 (16 runs each),0.0107,0.0000,0.0937,,,,"grounded fill: setup slow func A0 +0.0355 A1 +0.0107, shift A0 +2.4861 A1 +2.4791; hold slow A0 +0.2929 A1 +0.2982, fast A0 +0.0937 A1 +0.0955; slow signal capacitance A0 400.3 to 453.0 pF, A1 404.0 to 456.0 pF (runs/fill_timing_1_1)"
+ci-trial-40277a2,2026-12-25,40277a2 clean clone,bash .ci/run with an empty HOME,,,,,,,8 passed 0 failed (fill-density-detects included)
