@@ -56,13 +56,18 @@ handoff-readback:
 	if [ -n "$$failed" ]; then echo "handoff-readback: FAIL, corners$$failed, logs in $(HANDOFF_LOGS)"; exit 1; fi; \
 	echo "handoff-readback: PASS, corners slow typ fast of $(HANDOFF_PACKAGE)"
 
-# Passes only when the read-back rejects a copy of the package whose LEF lacks one pin
+# Passes only when the read-back rejects a copy of the package whose LEF lacks one pin and whose scan chain
+# report names one flop of each chain that the netlist does not have
 handoff-readback-detects:
 	rm -rf $(HANDOFF_CASE)
 	mkdir -p $(HANDOFF_CASE)
 	for view in $(HANDOFF_PACKAGE)/*; do ln -s $$view $(HANDOFF_CASE)/ || exit 1; done
 	rm $(HANDOFF_CASE)/vauxite.lef
 	tclsh $(CHECK_CASES)/handoff_lef_pin_removed.tcl $(HANDOFF_PACKAGE)/vauxite.lef "$(HANDOFF_CASE_PIN)" $(HANDOFF_CASE)/vauxite.lef
+	rm $(HANDOFF_CASE)/vauxite_scan_chains.txt
+	awk '/^chain / {print; named = 0; next} !named && NF {print $$0 "_renamed"; named = 1; next} {print}' \
+	  $(HANDOFF_PACKAGE)/vauxite_scan_chains.txt > $(HANDOFF_CASE)/vauxite_scan_chains.txt
 	! HANDOFF_DIR=$(abspath $(HANDOFF_CASE)) HANDOFF_CORNER=slow $(HANDOFF_READBACK) > $(HANDOFF_CHECKS)/readback_detects.log 2>&1
 	grep -F "handoff-readback: miss, port $(HANDOFF_CASE_PIN) of the netlist is not in the LEF macro" $(HANDOFF_CHECKS)/readback_detects.log
+	grep "^handoff-readback: miss, 8 flops of vauxite_scan_chains.txt are not in the netlist" $(HANDOFF_CHECKS)/readback_detects.log
 	grep "^handoff-readback: FAIL slow" $(HANDOFF_CHECKS)/readback_detects.log

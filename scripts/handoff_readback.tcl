@@ -267,9 +267,9 @@ if {$linked && [file isfile $chains_path]} {
       incr chains
     } elseif {$line ne "" && $chains > 0} {
       incr flops
-      set name [string map {\\ {}} $line]
-      if {[$block findInst $name] eq "NULL"} {
-        lappend wrong $name
+      # The report names instances as the database does, with the netlist's escapes
+      if {[$block findInst $line] eq "NULL"} {
+        lappend wrong $line
       }
     }
   }
@@ -287,4 +287,4 @@ if {[llength $misses] > 0} {
   puts "handoff-readback: FAIL $corner, [llength $misses] misses in $package"
   exit 1
 }
-puts "handoff-readback: PASS $corner, abstract, timing model, netlist, parasitics, constraints and spare map of $package agree"
+puts "handoff-readback: PASS $corner, abstract, timing model, netlist, parasitics, constraints, spare map and scan chains of $package agree"
