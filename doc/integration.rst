@@ -330,8 +330,9 @@ The read-back does not read ``vauxite.gds`` or ``layer_compare.txt``, and it
 lists every file of the package that it does not read. It checks the SDC
 files only for syntax and for objects that they name, because both modes are
 loaded into one session and no timing is reported. ``make
-handoff-readback-detects`` removes one pin from a copy of the LEF and passes
-only when the read-back rejects it.
+handoff-readback-detects`` removes one pin from a copy of the LEF and
+renames one flop of each chain in a copy of the chain report, and passes only
+when the read-back rejects both.
 
 Spare cells
 -----------

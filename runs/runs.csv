@@ -46,3 +46,8 @@ fill-timing-a1-734e1a9,2026-12-25,734e1a9 working build,A1 refill with its own p
 s0-s1,2026-12-25,40277a2 settings on the working build (trials),strong tier below 0.3 ns (3.0 um on Metal1 to Metal5),0.0107,,,,,,"grounded fill, slow corner, func mode: A0 +0.0355, A1 +0.0107; deck: A0 Metal2 36.02% Metal5 35.31%, A1 Metal2 35.76% Metal5 35.09%"
 fill-timing-40277a2,2026-12-25,40277a2 working build,make fill-timing of A0 and A1 (16 runs each),0.0107,0.0000,0.0937,,,,"grounded fill: setup slow func A0 +0.0355 A1 +0.0107, shift A0 +2.4861 A1 +2.4791; hold slow A0 +0.2929 A1 +0.2982, fast A0 +0.0937 A1 +0.0955; slow signal capacitance A0 400.3 to 453.0 pF, A1 404.0 to 456.0 pF (runs/fill_timing_1_1)"
 ci-trial-40277a2,2026-12-25,40277a2 clean clone,bash .ci/run with an empty HOME,,,,,,,8 passed 0 failed (fill-density-detects included)
+release-1.1 A0,2026-12-25,40277a2 clean checkout,make signoff SIGNOFF_FLAGS=--record (8 threads),0.050,0.000,0.063,0,0,985818,"SIGNOFF PASS vauxite with 29 checks (record written, byte-identical); fill stage density PASS: Metal2 36.02%, Metal5 35.31%"
+release-1.1 A1,2026-12-25,40277a2 clean checkout,same make signoff,0.047,0.000,0.063,0,0,985818,"SIGNOFF PASS vauxite_a1 with 30 checks incl. frozen; density PASS (Metal5 35.09%); make checks PASS incl. fill-density; read-back of both packages FAIL (chain report names compared without escapes); whole run 2 h 30 min exit 2"
+release-1.1-tail,2026-12-25,f4ac4b8 scripts on the release-1.1 build,make handoff-readback of both packages and handoff-readback-detects,,,,,,,PASS for both packages at slow typ fast; the bad input (LEF pin removed and one flop of each chain renamed) rejected
+release-a0-1.1,2026-12-25,40277a2 clean checkout build,signoff run --release of A0 (-j 5),0.050,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite with 30 checks; record 17 of 17
+release-a1-1.1,2026-12-25,40277a2 clean checkout build,signoff run --release of A1 (-j 5),0.047,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite_a1 with 31 checks; record 17 of 17
