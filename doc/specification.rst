@@ -586,6 +586,111 @@ path. Every multiplier is pipelined to fit that. The feedback recursion from
 y(m) through the mapper, the hold stage and the tap-1 product into y(m+1)
 spans six registered stages of the 13-cycle slot.
 
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree serves 7,095 clock pins: 3,247 registers, 140 clock gates and
+10 SRAM clock pins on free-running leaves, and 3,698 registers behind the
+clock gates. The ``axi_clk`` tree serves the 125 registers of the register
+file. Every clock driver keeps to the kit's fanout limit of 8. The sizes below
+come from the slow-corner Liberty (1.08 V, 125 C) with a 0.15 ns input slew,
+and from the clock wire estimate of 0.145 fF/um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - load
+     - delay, slew (slow)
+   * - root driver, inside the core at the ``clk`` pin
+     - ``sg13g2_buf_16``
+     - trunk wire to the tree's root, about 100 fF
+     - 0.19 ns, 0.06 ns
+   * - tree root, branch points and trunk repeaters every 200 um
+     - ``sg13g2_buf_8``
+     - 200 um of wire (29 fF) and the next inputs, about 45 fF
+     - 0.18 ns, 0.06 ns
+   * - leaf, at most 8 sinks within 120 um
+     - ``sg13g2_buf_4``
+     - 8 clock pins (22 fF) and about 150 um of wire (22 fF)
+     - 0.23 ns, 0.09 ns
+   * - gated branch: gate, then branch root and leaves
+     - ``sg13g2_slgcp_1``, ``sg13g2_buf_8``
+     - at most 8 pins each
+     - about 0.5 ns (20 registers) to 0.7 ns (140)
+   * - split of a driver over 8 pins
+     - ``sg13g2_buf_4`` up to 80 fF, ``sg13g2_buf_8`` up to 160 fF
+     - 8 pins and their wire
+     - slew at most 0.15 ns
+   * - ``axi_clk`` delay chain at its pin
+     - ``sg13g2_buf_4``
+     - the next buffer
+     - about 0.12 ns a stage
+
+The leaf and trunk sizes follow from energy, not drive. A ``sg13g2_buf_16``
+takes 0.142 pJ a clock cycle at the typical corner and a ``sg13g2_buf_4``
+0.036 pJ, and the smaller cell still drives a full leaf within 0.1 ns. The
+3,247 free-running registers spread over the 2.0 mm2 middle band at about
+1,600 a square millimetre, so 8 of them lie within about 70 um. A cluster diameter of 120 um lets leaves
+fill up where registers are sparse, and 200 um between trunk repeaters keeps
+each trunk net near 45 fF.
+
+The root driver takes the trunk off the port. The port's budgeted driver
+(``sg13g2_buf_4``) would otherwise drive the wire from the south gap to the
+tree's root, at a slew of 0.29 ns.
+
+The SRAM clock pins leave the tree while it is built and join a free-running
+leaf within 150 um afterwards, the leaf that clocks most of the macro's own
+interface registers. The 71 spare flops are placed before the tree is built,
+so they are clustered onto leaves like any other register and stay in their
+scan chains.
+
+The tree builder places each gated branch only roughly against the free
+leaves. After the tree is built, each branch is therefore moved towards the
+mean arrival of the free registers. A late branch takes its gate's clock one
+level higher in the tree where that comes nearer, and an early branch gets
+``sg13g2_buf_4`` delay stages in front of its gate. A branch is left alone
+within 0.06 ns, half a delay stage.
+
+The ``axi_clk`` tree is built the same way and then delayed at its pin until
+its mean register arrival meets that of ``clk`` within 150 ps at the slow
+corner. Revision A1 adds no cell, so both revisions have the same tree.
+
+Targets at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - clock-path slew at every pin of both trees, both corners and modes
+     - at most 0.30 ns
+   * - skew within ``clk`` (spread of register arrivals)
+     - at most 0.40 ns
+   * - skew within ``axi_clk``
+     - at most 0.05 ns
+   * - mean arrival of ``axi_clk`` against ``clk``
+     - within 0.15 ns
+   * - clock network power, typical corner, workload activity
+     - at most 20 mW, about 14 mW expected
+
+The slew limit is set with ``set_max_transition -clock_path`` in both modes'
+constraints. At 0.30 ns the scan flop's clock-to-output is 0.51 ns at the slow
+corner against 0.44 ns at 0.10 ns, so the limit costs a launching register at
+most 0.07 ns. The planned tree's worst pins (leaves, gate outputs and SRAM
+clock pins) stay near 0.2 ns, which leaves room for routing detours. The skew
+target adds the spread of the free leaves that the tree builder gives, about
+0.3 ns, and a gated branch's residue of one half delay stage.
+
+The expected power counts the free network at the full clock rate and the
+gated branches at 7.6% of it, the rate at which the gates open in the
+workload of release 1.1. About 480 leaves and 250 trunk buffers give about
+32 pF of clock pins, buffer inputs and wire, or 6.4 mW of switching at 1.2 V.
+Their internal energy adds 5 mW, the clock gates 1 mW and the gated branches
+about 1 mW. The buffers take about 35,000 um2, against 95,000 um2 for the
+release 1.1 tree, which moves the utilization from 54.3% to about 52%.
+
 Revision A1
 -----------
 

@@ -71,10 +71,21 @@ export SPARE_EXTRA = *u_mapper*:3 *u_status*:2
 export SCAN_CHAINS = 8
 export ASYNC_INPUTS = rst_n axi_rst_n
 
-# Clock tree
-# The kit's fanout limit of 8 binds the tree too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Clock tree, as planned in the specification (Clocking, Clock tree)
+# CTS_ARGS replaces the flow's own tree settings, so the kit's fanout limit of 8 is repeated here.
+CLOCK_LEAF_BUFFER = sg13g2_buf_4
+CLOCK_TRUNK_BUFFER = sg13g2_buf_8
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 120 -sink_clustering_buffer $(CLOCK_LEAF_BUFFER) \
+  -distance_between_buffers 200 -buf_list {$(CLOCK_LEAF_BUFFER) $(CLOCK_TRUNK_BUFFER)} \
+  -root_buf $(CLOCK_TRUNK_BUFFER) -tree_buf $(CLOCK_TRUNK_BUFFER)
+
+# Clock tree: root driver at the clk pin, split buffers with their largest load (pF), gated branch balance
+export CLOCK_ROOT_CLOCKS = clk
+export CLOCK_ROOT_DRIVER = sg13g2_buf_16
+export CLOCK_SPLIT_BUFFERS = sg13g2_buf_4 0.080 sg13g2_buf_8 0.160
+export CLOCK_GATE_BALANCE_CLOCK = clk
+export CLOCK_GATE_BALANCE_TOLERANCE = 0.06
 
 # Clock tree: wire estimate in kohm and pF per um
 # The resistance is the extraction rules' for a minimum-width Metal2 to Metal5 wire, the capacitance the platform's.
@@ -82,6 +93,7 @@ export CLOCK_WIRE_RES = 0.44e-3
 export CLOCK_WIRE_CAP = 1.448e-4
 export PRE_CTS_TCL = $(FLOW_DIR)/before_cts.tcl
 export MACRO_CLOCK_REACH = 150.0
+export MACRO_CLOCK_BUFFER = sg13g2_buf_4
 export CLOCK_DELAY_BUFFER = sg13g2_buf_4
 
 # Clock tree: repair after the port budgets follow the tree

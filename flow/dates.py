@@ -1,5 +1,10 @@
-"""Stage results by content: set file dates from the recorded input hashes, and record them."""
+"""Stage results by content: set file dates from the recorded input hashes, and record them.
 
+Also holds a build folder for one top-level make at a time: 'lock WORK PID' fails while another make is running on
+the same folder, since its restore step would date or remove the results that the other make is building.
+"""
+
+import fcntl
 import glob
 import hashlib
 import json
@@ -18,7 +23,8 @@ STAGES = [
     ("place", ["flow/pins.tcl", "flow/after_global_place.tcl", "flow/after_detail_place.tcl", "flow/scan_chains.tcl",
                "flow/spares.tcl", "flow/place_checks.tcl"],
      ["base/3_*"]),
-    ("cts", ["flow/before_cts.tcl", "flow/post_cts.tcl", "flow/macro_clocks.tcl", "flow/clock_balance.tcl"],
+    ("cts", ["flow/before_cts.tcl", "flow/post_cts.tcl", "flow/macro_clocks.tcl", "flow/clock_balance.tcl",
+             "flow/clock_root.tcl", "flow/clock_split.tcl", "flow/clock_gate_balance.tcl"],
      ["cts.stamp", "base/4_*"]),
     ("grt", ["flow/fastroute.tcl", "flow/global_route_pre.tcl", "flow/global_route_post.tcl"],
      ["route.stamp", "base/5_1_*", "base/route.guide"]),
@@ -64,6 +70,8 @@ def results(work, patterns):
 
 
 def restore(work, record_file):
+    with open(record_file + ".start", "w") as stream:
+        json.dump(stage_hashes(), stream, indent=1)
     if not os.path.exists(record_file):
         print("dates: no recorded stages, dates decide")
         return
@@ -93,18 +101,61 @@ def restore(work, record_file):
 
 
 def record(work, record_file, last):
-    hashes = stage_hashes()
-    recorded = {}
-    if os.path.exists(record_file):
-        with open(record_file) as stream:
-            recorded = json.load(stream)
+    # Record the inputs as the top-level make saw them when it started, so that an input edited while a stage was
+    # being built does not pass for built
+    snapshot = record_file + ".start"
+    if os.path.exists(snapshot):
+        with open(snapshot) as stream:
+            hashes = json.load(stream)
+    else:
+        hashes = stage_hashes()
+    # Read, update and replace the record under an exclusive lock, and write it whole to a new file first,
+    # so that a reader never sees half a record
+    with open(record_file + ".lock", "w") as guard:
+        fcntl.flock(guard, fcntl.LOCK_EX)
+        recorded = {}
+        if os.path.exists(record_file):
+            with open(record_file) as stream:
+                recorded = json.load(stream)
 
-    # Later stages keep their entries, which no longer match if an earlier stage changed
-    for name in NAMES[:NAMES.index(last) + 1]:
-        recorded[name] = hashes[name]
-    with open(record_file, "w") as stream:
-        json.dump(recorded, stream, indent=1)
+        # Later stages keep their entries, which no longer match if an earlier stage changed
+        for name in NAMES[:NAMES.index(last) + 1]:
+            recorded[name] = hashes[name]
+        with open(record_file + ".new", "w") as stream:
+            json.dump(recorded, stream, indent=1)
+        os.replace(record_file + ".new", record_file)
     print(f"dates: recorded stages up to {last}")
+
+
+def running_make(pid):
+    """True when process pid exists and runs make."""
+    try:
+        with open(f"/proc/{pid}/cmdline", "rb") as stream:
+            program = stream.read().split(b"\0")[0]
+    except OSError:
+        return False
+    return os.path.basename(program).decode(errors="replace") in ("make", "gmake")
+
+
+def lock(work, pid):
+    """Hold the build folder for the make with process id pid, or fail while another make holds it."""
+    os.makedirs(work, exist_ok=True)
+    holder_file = os.path.join(work, "make.pid")
+    with open(holder_file + ".lock", "w") as guard:
+        fcntl.flock(guard, fcntl.LOCK_EX)
+        holder = None
+        if os.path.exists(holder_file):
+            with open(holder_file) as stream:
+                text = stream.read().strip()
+            holder = int(text) if text.isdigit() else None
+        if holder is not None and holder != pid and running_make(holder):
+            print(f"dates: FAIL, another make (process {holder}) is running on {work}; "
+                  "wait for it to end or stop it, or give this make a build folder of its own")
+            sys.exit(1)
+        with open(holder_file + ".new", "w") as stream:
+            stream.write(f"{pid}\n")
+        os.replace(holder_file + ".new", holder_file)
+    print(f"dates: {work} held for make process {pid}")
 
 
 def main():
@@ -113,6 +164,8 @@ def main():
     if action == "restore":
         if os.path.isdir(work):
             restore(work, record_file)
+    elif action == "lock":
+        lock(work, int(sys.argv[3]))
     elif action == "record":
         os.makedirs(work, exist_ok=True)
         record(work, record_file, sys.argv[3])

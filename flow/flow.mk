@@ -8,8 +8,15 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG)
 
 # Judge built stages by the content of their inputs, not by file dates, once for each top-level make.
 # A fresh checkout gives every file a new date, and a restored build folder can be newer than changed inputs.
+# A second top-level make on the same build folder is refused, since its restore would date or remove the results
+# that the first one is building ($$PPID in the shell is this make's process).
 DATES = $(PYTHON) flow/dates.py
 ifeq ($(MAKELEVEL),0)
+DATES_LOCK := $(shell $(DATES) lock $(FLOW_WORK) $$PPID)
+ifneq ($(.SHELLSTATUS),0)
+$(error $(DATES_LOCK))
+endif
+$(info $(DATES_LOCK))
 $(info $(shell $(DATES) restore $(FLOW_WORK)))
 endif
 
@@ -33,7 +40,8 @@ place: $(FLOW_WORK)/constraints.stamp
 	$(DATES) record $(FLOW_WORK) place
 
 # Start a stage again when one of its hooks changes
-$(FLOW_WORK)/cts.stamp: flow/before_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl flow/clock_balance.tcl
+$(FLOW_WORK)/cts.stamp: flow/before_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl flow/clock_balance.tcl \
+  flow/clock_root.tcl flow/clock_split.tcl flow/clock_gate_balance.tcl
 	$(ORFS) clean_cts
 	mkdir -p $(FLOW_WORK)
 	touch $@

@@ -93,6 +93,45 @@ dict for {name pins} $pins_of {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set near {}
   set far {}
+
+  # A full leaf that clocks most of the interface flops lends its parent net to a leaf buffer of the macro's own,
+  # beside the clock pins, so that the macro still sees the leaf level's arrival
+  set best {}
+  dict for {leaf_name loads} $leaves {
+    if {![dict exists $shared $leaf_name]} continue
+    set leaf [$block findNet $leaf_name]
+    if {![ungated $leaf $port]} continue
+    lassign [[[$leaf getFirstOutput] getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance <= $reach} {
+      lappend best [list [dict get $shared $leaf_name] $distance $leaf_name]
+    }
+  }
+  if {[llength $best] > 0} {
+    lassign [lindex [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $best]] 0] count distance leaf_name
+    lassign [dict get $leaves $leaf_name] flops dummies
+    set parent [[[[$block findNet $leaf_name] getFirstOutput] getInst] findITerm A]
+    set parent [expr {$parent eq "NULL" ? "NULL" : [$parent getNet]}]
+    if {$flops + [llength $pins] > $fanout_limit && $parent ne "NULL" && [llength [$parent getITerms]] - 1 < $fanout_limit} {
+      set macro_box [$macro getBBox]
+      set side [expr {$y > ([$macro_box yMin] + [$macro_box yMax]) / 2 ? 1 : -1}]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] macro_clock_buffer_$name]
+      $buffer setLocation $x [expr {$y + $side * [ord::microns_to_dbu 12.0]}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block macro_clock_net_$name]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm X] connect $net
+      foreach pin $pins {
+        [$macro findITerm $pin] connect $net
+      }
+      puts [format "Macro clocks: %s %s on a leaf buffer of their own under %s, whose leaf %s has %d interface flops and is full" \
+        $name $pins [$parent getName] $leaf_name $count]
+      continue
+    }
+  }
+
+  # Otherwise a leaf with room
   dict for {leaf_name loads} $leaves {
     lassign $loads flops dummies
     if {$flops + [llength $pins] > $fanout_limit} continue

@@ -1,36 +1,13 @@
 # After the clock tree
 
-# Put the SRAMs back on the register tree, then delay the AXI tree to match the core tree
+# Drive each clock's trunk from a buffer at its pin, and put the SRAMs back on register leaves
+source [file join $::env(FLOW_DIR) clock_root.tcl]
 source [file join $::env(FLOW_DIR) macro_clocks.tcl]
-source [file join $::env(FLOW_DIR) clock_balance.tcl]
 
-# Split clock nets that drive more than eight pins
-# The tree builder leaves a few gated branches with one buffer driving 16 pins, beyond the kit's fanout limit of 8.
-set block [ord::get_db_block]
-set split 0
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {![string match clkbuf_* [$inst getName]] && ![string match sg13g2_slgcp* $master_name]} continue
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal]} continue
-    set net [$output getNet]
-    if {$net eq "NULL"} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getName]
-      }
-    }
-    if {[llength $loads] <= 8} continue
-    set buffer_cell [expr {[string match sg13g2_slgcp* $master_name] ? "sg13g2_buf_16" : $master_name}]
-    for {set first 0} {$first < [llength $loads]} {incr first 8} {
-      insert_buffer -load_pins [lrange $loads $first [expr {$first + 7}]] -buffer_cell $buffer_cell \
-        -buffer_name clock_split_$split -net_name clock_split_net_$split
-      incr split
-    }
-  }
-}
-puts "Clock fanout: $split buffers added to keep every clock driver at 8 pins or fewer"
+# Split drivers over the fanout limit, balance the gated branches, then delay the AXI tree to match the core tree
+source [file join $::env(FLOW_DIR) clock_split.tcl]
+source [file join $::env(FLOW_DIR) clock_gate_balance.tcl]
+source [file join $::env(FLOW_DIR) clock_balance.tcl]
 
 # Time the ports again, now from the registers' mean clock arrival
 set ::clock_tree_built 1

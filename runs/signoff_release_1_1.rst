@@ -83,8 +83,8 @@ handoff-readback-detects`` (run release-1.1-tail):
 .. code-block:: text
 
    handoff-readback: read vauxite_scan_chains.txt, 8 chains, 7070 flops
-   handoff-readback: PASS, corners slow typ fast of /work/rel11/build/handoff
-   handoff-readback: PASS, corners slow typ fast of /work/rel11/build/handoff/a1
+   handoff-readback: PASS, corners slow typ fast of build/handoff
+   handoff-readback: PASS, corners slow typ fast of build/handoff/a1
    handoff-readback: miss, port s_axi_rdata[7] of the netlist is not in the LEF macro        (bad input)
    handoff-readback: miss, 8 flops of vauxite_scan_chains.txt are not in the netlist, ...   (bad input)
    handoff-readback: FAIL slow, 2 misses in .../checks/handoff/readback_case

@@ -4,6 +4,15 @@ include = ["signoff/vauxite_a1.limits.toml", "signoff/vauxite_common.toml"]
 design = "build/a1/design.json"
 patience = 4
 
+# Clock tree of release 1.2: clock network and total power at the typical corner on the workload
+[[goal]]
+figure = "clock_power_mw"
+max = 20
+
+[[goal]]
+figure = "power_mw"
+max = 67
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/vauxite/a1/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/vauxite/a1/6_final.odb"
