@@ -3,8 +3,11 @@ Design review
 
 The architecture plan was reviewed before design work began, by reviewers who
 had only the requirements and the plan. A second review of the plan later
-added cases 11 to 15. Case 16 was found on the final layout. Each row gives the failing case as it was shown, its
-severity, the fix, and the test or run that covers it. The bench runs named
+added cases 11 to 15. Case 16 was found on the final layout. Cases 17 to 22
+come from a review of the clock tree plan of release 1.2, against the
+requirements and the plan's Clocking section, worked on the Liberty and on a
+trial tree at the clock tree stage. Each row gives the failing case as it was
+shown, its severity, the fix, and the test or run that covers it. The bench runs named
 here are those of the top-level testbench (``+test=NAME``).
 
 .. list-table::
@@ -164,3 +167,65 @@ here are those of the top-level testbench (``+test=NAME``).
      - runs/fill.rst (release 1.0), runs/fill_1_1.rst (release 1.1 fill,
        ``make fill-timing``), run release-1.1 (both revisions, clean
        checkout)
+   * - 17
+     - The root driver's trunk from the ``clk`` pin to the tree's root runs
+       922 um without a repeater. At the platform's clock wire estimate
+       (2.49 ohm/um) its end reads 0.285 ns of slew at the slow corner, 15 ps
+       under the 0.30 ns limit before routing.
+     - serious
+     - No repeater. The plan sizes with the extraction rules' 0.44 ohm/um,
+       the value that matched the routed release 1.1 tree, and states it; at
+       that value the trunk's end is near 0.07 ns. The clock slew check
+       measures the routed, extracted trunk at every corner and mode.
+     - ``make checks`` (clock-slew) on the final layouts, run release-1.2
+   * - 18
+     - The skew target of 0.40 ns counted the free leaves' spread and a
+       branch's residue but not the spread inside a gated branch, which is
+       balanced on its mean. The trial read 0.417 ns at 2.49 ohm/um (0.347 ns
+       at 0.44 ohm/um).
+     - moderate
+     - The target is 0.45 ns, with half the widest branch's spread (0.05 ns)
+       and 0.04 ns for routing added. ``make checks`` (targets) now judges the
+       skew within each tree against the plan.
+     - ``make checks`` (targets, with a late register as its bad input), run
+       release-1.2
+   * - 19
+     - The ``axi_clk`` delay chain balances mean arrivals once, and the block's
+       constraints give ``axi_clk`` no latency from the chip's divider. A
+       divider flop ahead of the pin would add 0.34 to 0.43 ns at the slow
+       corner and put the trees out of balance.
+     - moderate
+     - The plan states that both clocks must reach their pins in phase, as
+       the integration notes require of the chip. The balance is measured
+       again on the extracted final layout of both revisions, and crossing
+       paths are timed by sign-off at every corner.
+     - ``make checks`` (targets), sign-off timing, run release-1.2
+   * - 20
+     - SRAM inputs need up to 0.98 ns of hold at the slow corner (0.34 ns
+       fast). With the SRAM clock at the leaf level, 176 of 268 SRAM inputs
+       failed hold in the trial before repair, and a full leaf had no room
+       for a two-port macro's two clock pins.
+     - moderate
+     - Where the leaf of a macro's interface registers is full, the macro
+       gets a leaf buffer of its own fed from the net above that leaf, so the
+       fanout limit holds. The hold misses are left to the repair after the
+       tree, which added 230 hold buffers in all (277 in release 1.1). The
+       suggested earlier tap for the SRAM clocks, about 0.6 ns ahead of the
+       interface leaves, was not tried in this release.
+     - sign-off hold at slow and fast, run release-1.2
+   * - 21
+     - The plan's 5.8 ns for a flop-to-flop stage left out the skew between
+       the two registers and the derate on their unshared clock paths.
+     - moderate
+     - The stage budget is 5.3 ns, with up to 0.45 ns of skew and 0.12 ns of
+       clock-path derate.
+     - sign-off setup at the slow corner, run release-1.2
+   * - 22
+     - The area saving used 1,930 buffers of 45.36 um2 (87,500 um2) where the
+       plan wrote 95,000 um2, and left out the hold buffers.
+     - minor
+     - The figure is the release 1.1 clock network's measured 94,942 um2 of
+       buffers and inverters (``make clock-report``), and the hold buffers
+       are counted.
+     - ``make clock-report`` and ``make checks`` (targets, utilization), run
+       release-1.2

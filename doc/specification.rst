@@ -579,10 +579,12 @@ between the two clocks are timed within one core period, and the two trees
 are balanced to within 150 ps at the slow corner, so no synchronizer is
 needed between them. In shift mode both clocks run at 20 ns from the tester.
 
-A flop-to-flop stage has about 5.8 ns for logic and wires at the slow corner,
-from the period less the setup uncertainty (0.21 ns), the scan flop's
-clock-to-output (0.43 ns) and setup (0.36 ns), and the 5% late derate on the
-path. Every multiplier is pipelined to fit that. The feedback recursion from
+A flop-to-flop stage has about 5.3 ns for logic and wires at the slow corner.
+That is the period less the setup uncertainty (0.21 ns), the scan flop's
+clock-to-output (0.43 ns) and setup (0.36 ns), the skew between the two
+registers (up to 0.45 ns, see Clock tree), about 0.12 ns of derate on the
+clock paths that the two registers do not share, and the 5% late derate on
+the path. Every multiplier is pipelined to fit that. The feedback recursion from
 y(m) through the mapper, the hold stage and the tap-1 product into y(m+1)
 spans six registered stages of the 13-cycle slot.
 
@@ -594,7 +596,11 @@ The ``clk`` tree serves 7,095 clock pins: 3,247 registers, 140 clock gates and
 clock gates. The ``axi_clk`` tree serves the 125 registers of the register
 file. Every clock driver keeps to the kit's fanout limit of 8. The sizes below
 come from the slow-corner Liberty (1.08 V, 125 C) with a 0.15 ns input slew,
-and from the clock wire estimate of 0.145 fF/um.
+and from the clock wire estimate of 0.44 ohm/um and 0.145 fF/um. That
+resistance is the extraction rules' for a routed Metal2 to Metal5 wire. The
+platform's estimate of 2.49 ohm/um put the release 1.1 tree 0.3 ns late
+against its extraction, and would give the root trunk below a slew of
+0.28 ns.
 
 .. list-table::
    :header-rows: 1
@@ -640,9 +646,13 @@ The root driver takes the trunk off the port. The port's budgeted driver
 (``sg13g2_buf_4``) would otherwise drive the wire from the south gap to the
 tree's root, at a slew of 0.29 ns.
 
-The SRAM clock pins leave the tree while it is built and join a free-running
-leaf within 150 um afterwards, the leaf that clocks most of the macro's own
-interface registers. The 71 spare flops are placed before the tree is built,
+The SRAM clock pins leave the tree while it is built and rejoin it
+afterwards at the leaf level of the macro's own interface registers. Where
+the leaf that clocks most of those registers within 150 um is full, the pins
+get a leaf buffer of their own (``sg13g2_buf_4``) beside the macro, fed from
+the net above that leaf. The SRAM inputs need up to 0.98 ns of hold at the
+slow corner, far more than a register's clock-to-output, so the timing repair
+after the tree adds hold buffers in front of them. The 71 spare flops are placed before the tree is built,
 so they are clustered onto leaves like any other register and stay in their
 scan chains.
 
@@ -655,7 +665,9 @@ within 0.06 ns, half a delay stage.
 
 The ``axi_clk`` tree is built the same way and then delayed at its pin until
 its mean register arrival meets that of ``clk`` within 150 ps at the slow
-corner. Revision A1 adds no cell, so both revisions have the same tree.
+corner. This assumes that both clocks reach their pins in phase, as the
+integration notes require of the chip, since the block's constraints generate
+``axi_clk`` at its own pin with no latency from the divider. Revision A1 adds no cell, so both revisions have the same tree.
 
 Targets at the slow corner:
 
@@ -667,7 +679,7 @@ Targets at the slow corner:
    * - clock-path slew at every pin of both trees, both corners and modes
      - at most 0.30 ns
    * - skew within ``clk`` (spread of register arrivals)
-     - at most 0.40 ns
+     - at most 0.45 ns
    * - skew within ``axi_clk``
      - at most 0.05 ns
    * - mean arrival of ``axi_clk`` against ``clk``
@@ -680,16 +692,19 @@ constraints. At 0.30 ns the scan flop's clock-to-output is 0.51 ns at the slow
 corner against 0.44 ns at 0.10 ns, so the limit costs a launching register at
 most 0.07 ns. The planned tree's worst pins (leaves, gate outputs and SRAM
 clock pins) stay near 0.2 ns, which leaves room for routing detours. The skew
-target adds the spread of the free leaves that the tree builder gives, about
-0.3 ns, and a gated branch's residue of one half delay stage.
+target adds the spread of the free leaves that the tree builder gives (about
+0.30 ns), a gated branch's residue of half a delay stage (0.06 ns), half the
+spread inside the widest gated branch (0.05 ns, since a branch is balanced on
+its mean), and 0.04 ns for routing.
 
 The expected power counts the free network at the full clock rate and the
 gated branches at 7.6% of it, the rate at which the gates open in the
 workload of release 1.1. About 480 leaves and 250 trunk buffers give about
 32 pF of clock pins, buffer inputs and wire, or 6.4 mW of switching at 1.2 V.
 Their internal energy adds 5 mW, the clock gates 1 mW and the gated branches
-about 1 mW. The buffers take about 35,000 um2, against 95,000 um2 for the
-release 1.1 tree, which moves the utilization from 54.3% to about 52%.
+about 1 mW. The buffers take about 35,000 um2, against 94,942 um2 of buffers and
+inverters in the release 1.1 tree, which moves the utilization from 54.3% to
+about 52%, less about 0.1 point for the extra hold buffers.
 
 Revision A1
 -----------

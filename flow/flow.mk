@@ -4,7 +4,8 @@ FLOW_CONFIG ?= $(abspath flow/config.mk)
 FLOW_WORK ?= $(abspath build/flow)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
 
-.PHONY: synth floorplan place cts grt route finish eco fill-timing handoff power-sources floorplan-check floorplan-check-detects
+.PHONY: synth floorplan place cts grt route finish eco fill-timing handoff power-sources floorplan-check floorplan-check-detects \
+  clock-report clock-picture
 
 # Judge built stages by the content of their inputs, not by file dates, once for each top-level make.
 # A fresh checkout gives every file a new date, and a restored build folder can be newer than changed inputs.
@@ -181,3 +182,25 @@ floorplan-check-detects:
 	! $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=floorplan_check_detects \
 	  DESIGN_CONFIG=$(abspath tests/cases/floorplan_wrong_orientation.mk) > $(FLOW_WORK)/floorplan_check_detects.log 2>&1
 	grep "FAIL  u_align_a orientation setting R0" $(FLOW_WORK)/floorplan_check_detects.log
+
+# Clock tree report and picture of a database: CLOCK_ODB (default A0's final), CLOCK_SPEF (default none, placement
+# estimates), CLOCK_CORNER, and the share of cycles in which the clock gates open in the workload (release 1.1's)
+CLOCK_ODB ?= $(ECO_RESULTS)/6_final.odb
+CLOCK_SPEF ?=
+CLOCK_CORNER ?= typ
+CLOCK_GATED_SHARE ?= 0.0758
+CLOCK_OUT ?= $(abspath build/clock)
+
+clock-report:
+	mkdir -p $(CLOCK_OUT)
+	CLOCK_REPORT_ODB=$(CLOCK_ODB) CLOCK_REPORT_SPEF=$(CLOCK_SPEF) CLOCK_REPORT_CORNER=$(CLOCK_CORNER) \
+	  CLOCK_REPORT_GATED=$(CLOCK_GATED_SHARE) CLOCK_REPORT_SDC=$(abspath constraints/vauxite_func.sdc) \
+	  CLOCK_REPORT_MACROS="$$($(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['macros']))")" \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl > $(CLOCK_OUT)/report_$(CLOCK_CORNER).log 2>&1 \
+	  || { tail -5 $(CLOCK_OUT)/report_$(CLOCK_CORNER).log; exit 1; }
+	grep "^clock-report" $(CLOCK_OUT)/report_$(CLOCK_CORNER).log
+
+clock-picture:
+	mkdir -p $(CLOCK_OUT)
+	CLOCK_DUMP_ODB=$(CLOCK_ODB) CLOCK_DUMP=$(CLOCK_OUT)/tree.txt openroad -no_init -no_splash -exit scripts/clock_tree_dump.tcl
+	$(PYTHON) scripts/clock_tree_picture.py $(CLOCK_OUT)/tree.txt $(CLOCK_OUT)/clock_tree.png

@@ -4,6 +4,8 @@
 set target_utilization 0.53
 set target_aspect 1.6
 set tree_balance_limit 0.150
+set skew_limit(clk) 0.45
+set skew_limit(axi_clk) 0.05
 set spare_share_min 0.02
 set spare_share_max 0.03
 set spare_reach 80.0
@@ -200,8 +202,10 @@ if {$built} {
     # Report the mean and the spread
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
-    note [format "%s: %d registers, insertion delay %.3f ns (%.3f to %.3f), skew %.3f ns" \
-      $clock [llength $arrivals] $mean($clock) $low $high [expr {$high - $low}]]
+    note [format "%s: %d registers, insertion delay %.3f ns (%.3f to %.3f)" \
+      $clock [llength $arrivals] $mean($clock) $low $high]
+    result [expr {$high - $low <= $skew_limit($clock)}] \
+      [format "%s skew %.3f ns, limit %.3f ns" $clock [expr {$high - $low}] $skew_limit($clock)]
   }
 
   # Compare the trees

@@ -87,6 +87,9 @@ targets-detects:
 	! scripts/check_targets.sh $(CHECKS_DATABASE) $(CHECK_CASES)/targets_west_spares_removed.tcl \
 	  > $(CHECKS_BUILD)/targets_detects.log 2>&1
 	grep -E "FAIL +[1-9][0-9]* of [0-9]+ functional flops beyond" $(CHECKS_BUILD)/targets_detects.log
+	! scripts/check_targets.sh $(CHECKS_DATABASE) $(CHECK_CASES)/targets_late_register.tcl \
+	  > $(CHECKS_BUILD)/targets_detects_skew.log 2>&1
+	grep -E "FAIL +clk skew [0-9.]+ ns, limit 0.450 ns" $(CHECKS_BUILD)/targets_detects_skew.log
 
 latency-equal-detects:
 	@mkdir -p $(CHECKS_BUILD)
