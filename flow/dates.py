@@ -24,7 +24,7 @@ STAGES = [
                "flow/spares.tcl", "flow/place_checks.tcl"],
      ["base/3_*"]),
     ("cts", ["flow/before_cts.tcl", "flow/post_cts.tcl", "flow/macro_clocks.tcl", "flow/clock_balance.tcl",
-             "flow/clock_root.tcl", "flow/clock_split.tcl", "flow/clock_gate_balance.tcl"],
+             "flow/clock_root.tcl", "flow/clock_split.tcl", "flow/clock_gate_balance.tcl", "flow/clock_balance_trim.tcl"],
      ["cts.stamp", "base/4_*"]),
     ("grt", ["flow/fastroute.tcl", "flow/global_route_pre.tcl", "flow/global_route_post.tcl"],
      ["route.stamp", "base/5_1_*", "base/route.guide"]),

@@ -42,7 +42,7 @@ place: $(FLOW_WORK)/constraints.stamp
 
 # Start a stage again when one of its hooks changes
 $(FLOW_WORK)/cts.stamp: flow/before_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl flow/clock_balance.tcl \
-  flow/clock_root.tcl flow/clock_split.tcl flow/clock_gate_balance.tcl
+  flow/clock_root.tcl flow/clock_split.tcl flow/clock_gate_balance.tcl flow/clock_balance_trim.tcl
 	$(ORFS) clean_cts
 	mkdir -p $(FLOW_WORK)
 	touch $@

@@ -19,6 +19,12 @@ report_worst_slack -min -digits 3
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement
+
+# Trim the AXI delay chain after legalization, then repair hold again
+source [file join $::env(FLOW_DIR) clock_balance_trim.tcl]
+estimate_parasitics -placement
+repair_timing_helper -hold
+detailed_placement
 global_connect
 check_placement -verbose
 
