@@ -369,18 +369,27 @@ while {[llength $terms] > 1} {
   incr index
 }
 
-# Bring the tree's output to the flag, as a net that reads 1 on a pulse
-lassign [relay {*}[lindex $terms 0] clear] root root_high
+# Keep the flag where the tree ends, as a net that reads 1 on a pulse.
+# The tree has a gate on every level while the clear strobe and the read data need only wire, so the flag sits
+# at the tree's end rather than at the clear strobe: there the lanes' pulses reached it 0.13 ns late at the slow
+# corner on the release 1.2 clock tree.
+lassign [lindex $terms 0] root root_high
 if {$root_high} {
   dict set role any_saturation [dict get $role $root]
   dict set point any_saturation [dict get $point $root]
 } else {
-  build any_saturation inv [list $root] [list clear]
+  build any_saturation inv [list $root] [list $root]
 }
+build flag flop {} [list any_saturation]
 
-# Keep the flag: flag_next = any | (flag & ~clear)
-build flag flop {} [list clear]
-build clear_n inv {clear} [list flag]
+# Bring the clear strobe to the flag, inverted: flag_next = any | (flag & ~clear)
+lassign [relay clear 1 flag] clear_far clear_far_high
+if {$clear_far_high} {
+  build clear_n inv [list $clear_far] [list flag]
+} else {
+  dict set role clear_n [dict get $role $clear_far]
+  dict set point clear_n [dict get $point $clear_far]
+}
 build flag_kept_n a21oi {flag clear_n any_saturation} [list flag]
 build flag_next inv {flag_kept_n} [list flag]
 rewire [dict get $cell_of flag] D flag_next
