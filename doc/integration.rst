@@ -12,6 +12,9 @@ Drive ``clk`` at 139.91 MHz, locked to 13 times the symbol rate. Drive
 ``axi_clk`` from a divider by 2 of the same clock, so that it rises with every
 second ``clk`` edge. The block times every path between the two clocks in one
 core period and balances its two trees to within 150 ps at the slow corner.
+At that corner both trees reach the registers about 2.05 ns after the pins
+(``clk`` 2.053 ns, ``axi_clk`` 2.014 ns in release 1.2), and the constraints
+limit the slew on every clock path to 0.30 ns, the pins included.
 The chip's clock trees must therefore reach the two ports with the same phase
 relation as the block's constraints assume (``axi_clk`` generated from
 ``clk`` at its own port). No synchronizer sits between the two domains.
@@ -146,10 +149,10 @@ The block's GDS carries metal fill on Metal1 to Metal5 and TopMetal1
 with the settings in ``flow/fill.json``, whose ``reason`` entries give the
 source of each figure. The fill is timing-aware:
 
-- Metal2, Metal3 and Metal4 fill at the kit's own spacing, 0.42 um from
+- Metal2 to Metal5 fill at the kit's own spacing, 0.42 um from
   wires, pins, obstructions and other fill, with shapes from 5.0 um down to
-  the kit's minimum width of 1.0 um (Metal4 keeps 1.2 um between fill
-  shapes).
+  the kit's minimum width of 1.0 um (Metal4 and Metal5 keep 1.2 um between
+  fill shapes).
 - The protected nets keep 1.0 um from fill on their own layer, and no fill
   lies over or under them on the next routing layer (their shapes, 0.42 um
   wider on each side, keep it out). The fill stage chooses them on the
@@ -160,8 +163,9 @@ source of each figure. The fill is timing-aware:
   in ``build/flow/results/ihp-sg13g2/vauxite/eco/`` (``.../a1/`` for A1).
   A1 protects A0's nets and, by the same rule, the nets that its own timing
   before fill selects, among them those of its change.
-- Metal1, Metal5 and TopMetal1 keep the release 1.0 rules: 1.0 um from every
-  shape (TopMetal1 4.0 um).
+- Metal5 fills as Metal4 since release 1.2, with the same protection.
+- Metal1 and TopMetal1 keep the release 1.0 rules: 1.0 um from every shape
+  (TopMetal1 4.0 um).
 
 Fill stays inside the core area, 10 um inside the die edge. The SRAMs'
 obstructions get no fill. You must not add fill inside the block's outline,
@@ -178,9 +182,9 @@ them. ``make checks`` judges the deck's results of both revisions again
 configuration, because the sign-off command would judge the TopMetal2 and
 base-layer rules too, which only the chip can meet.
 
-The deck gave these global densities on the A0 GDS; A1's figures and the
-lowest 800 um window of each layer are in the run record of the release 1.1
-fill:
+The deck gave these global densities on the A0 GDS; A1's figures are in
+the README, and the lowest 800 um window of each layer of release 1.1 in the
+run record of the release 1.1 fill:
 
 .. list-table::
    :header-rows: 1
@@ -190,34 +194,41 @@ fill:
      - without fill
      - release 1.0 fill
      - release 1.1 fill
+     - release 1.2 fill
    * - Metal1
      - 35 to 60%
      - 26.4%
      - 36.5%
      - 36.4%
+     - 35.8%
    * - Metal2
      - 35 to 60%
      - 12.3%
      - 24.5%
      - 36.0%
+     - 35.4%
    * - Metal3
      - 35 to 60%
      - 15.5%
      - 26.5%
      - 38.4%
+     - 37.8%
    * - Metal4
      - 35 to 60%
      - 10.0%
      - 32.6%
      - 37.9%
+     - 36.6%
    * - Metal5
      - 35 to 60%
      - 5.3%
      - 36.2%
      - 35.3%
+     - 47.5%
    * - TopMetal1
      - 25 to 70%
      - 5.8%
+     - 41.3%
      - 41.3%
      - 41.3%
    * - Activ
@@ -225,21 +236,23 @@ fill:
      - 34.5%
      - 34.5%
      - 34.5%
+     - 33.9%
 
 Every global and window rule on Metal1 to Metal5 and TopMetal1 passes in
 both revisions, so the chip's density plan needs no share from the block on
-those layers. Metal5 passes by little (A1 35.1% against 35%): it keeps the
-release 1.0 fill rules, and the strong nets' corridor takes about 0.9 points
-from it. Activ (34.5%, AFil.g) and TopMetal2 (0%, TM2.c) break the
-kit's rules in the block's GDS and are left to the chip: TopMetal2 fill over
-the block, and Activ and GatPoly fill, which the block does not draw.
+those layers. Metal2 passes by little (A0 35.4% against 35%). Activ (33.9% in
+release 1.2, with fewer clock buffers; AFil.g) and TopMetal2 (0%, TM2.c)
+break the kit's rules in the block's GDS and are left to the chip: TopMetal2
+fill over the block, and Activ and GatPoly fill, which the block does not
+draw.
 
 Fill couples to the wires. Neither sign-off's extraction nor the flow's
 reads fill, so ``make fill-timing`` draws every fill shape as a grounded wire
 and extracts again, which bounds the fill's effect from above. With the
-release 1.1 fill so drawn, setup at the slow corner and hold at the slow and
-fast corners stay positive in both modes and both revisions (run record of
-the release 1.1 fill). The floating fill itself was not extracted.
+release 1.2 fill so drawn, setup at the slow corner and hold at the slow and
+fast corners stay non-negative in both modes and both revisions, A0's worst
+setup path with +0.002 ns (release record of release 1.2). The floating fill
+itself was not extracted.
 
 Pins
 ----

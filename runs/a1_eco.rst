@@ -78,3 +78,30 @@ builds from a clean checkout is recorded in the sign-off run record. The
 spare cells that change 1 uses sit in 11 groups around the mapper; the setup
 slack of the hold stage after the change is in the timing reports of those
 runs, not measured separately here.
+
+Release 1.2: the flag at the tree's end
+---------------------------------------
+
+On the release 1.2 clock tree the first release run (commit eb2798b) timed
+A1 before fill at -0.132 ns at the slow corner in func mode. The path ran
+from ``u_eq.g_feedback[6].u_lane.saturation`` through 16 spare gates of the
+pulse tree and the relay from the tree's end to the clear strobe, to the
+flag's spare flop beside the overflow flag (``spare_153_0/D``), whose clock
+arrived 0.185 ns before the launching register's:
+
+.. code-block:: text
+
+   u_eq.g_feedback[6].u_lane.saturation$_DFF_PN0_/CLK    2.164
+   spare_093_6/Y (sg13g2_inv_1)                          8.510
+   spare_153_0/D (sg13g2_sdfrbpq_1)                      8.787   data arrival
+   spare_153_0/CLK                                       9.126 - 7.147 = 1.979
+                                                         -0.132  slack (VIOLATED)
+
+The tree has a gate on every level, while the clear strobe and the read data
+need only wire. The flag now takes the free spare flop nearest the tree's
+end, and the clear strobe is relayed to it. On the A0 database of that run
+(6 threads) the change took 73 spare cells from 34 groups and routed 172
+nets without antenna violations; with the block extracted and scaled to the
+slow corner as the fill stage does, the flag's input had +1.830 ns, the clear
+path +5.61 ns and the flag's read path into ``u_regs.s_axi_rdata[3]``
++3.66 ns. The release was then built again from commit aa8d71e.

@@ -51,3 +51,8 @@ release-1.1 A1,2026-12-25,40277a2 clean checkout,same make signoff,0.047,0.000,0
 release-1.1-tail,2026-12-25,f4ac4b8 scripts on the release-1.1 build,make handoff-readback of both packages and handoff-readback-detects,,,,,,,PASS for both packages at slow typ fast; the bad input (LEF pin removed and one flop of each chain renamed) rejected
 release-a0-1.1,2026-12-25,40277a2 clean checkout build,signoff run --release of A0 (-j 5),0.050,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite with 30 checks; record 17 of 17
 release-a1-1.1,2026-12-25,40277a2 clean checkout build,signoff run --release of A1 (-j 5),0.047,0.000,0.063,0,0,985818,SIGNOFF PASS vauxite_a1 with 31 checks; record 17 of 17
+cts-trials-1.2,2026-12-25,release 1.1 placement with scratch tree settings,clock tree stage without repair (17 trials),,,,,,,"clock power estimate 33.24 mW (stock) to 12.24 mW; chosen w6: 13.73 mW, skew 0.347 ns, tree 34,793 um2 (runs/clock_1_2.rst)"
+working-1.2,2026-12-25,19112d2 with the review's fixes (working build),fill stage and density deck,0.048,,,0,,,"GRT WNS -0.400; extracted trees 0.133 ns apart; Metal5 34.43% below 35% (M5.j); sign-off power 59.40 mW, clock 13.36 mW (runs/clock_1_2.rst)"
+release-1.2-first A0,2026-12-25,eb2798b clean checkout,make signoff SIGNOFF_FLAGS=--record (8 threads; stopped in A1 sign-off),0.0108,0.000,0.077,0,0,925498,"SIGNOFF PASS vauxite with 29 checks; clock 13.36 mW, total 59.40 mW; density PASS (Metal2 35.44%, Metal5 47.45%); A1 before fill -0.132 ns at spare_153_0/D (runs/a1_eco.rst)"
+a1-flag-trial,2026-12-25,aa8d71e A1 ECO on the release-1.2-first A0 database,A1 ECO (no fill),,,,,,,"flag at the tree's end: its input +1.830 ns, clear path +5.61 ns, read path +3.66 ns at the slow corner (extracted, scaled 1.12)"
+ci-trial-aa8d71e,2026-12-25,aa8d71e clean clone,bash .ci/run with an empty HOME,,,,,,,8 passed 0 failed

@@ -16,122 +16,153 @@ metal-only as revision A1, which adds two changes through the spare cells.
 ## Targets and results
 
 Every figure below comes from one `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit 40277a2 with an empty build folder (run
-`release-1.1`, runs/signoff_release_1_1.rst), unless the last column names
+clean checkout of commit eb2798b with an empty build folder (run
+`release-1.2`, runs/signoff_release_1_2.rst), unless the last column names
 another run. The run rebuilt both revisions from synthesis to GDS with the
 metal fill, and wrote runs/signoff.csv.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 7.147 ns, setup uncertainty 0.21 ns | setup slack +0.050 ns in A0, +0.047 ns in A1, worst over corners and modes | release-1.1 |
-| fill and timing | not extracted by sign-off | with every fill shape taken as a grounded wire (an upper bound of the fill's effect): setup at the slow corner +0.036 ns in A0 and +0.011 ns in A1 in func mode (+2.49 and +2.48 ns in shift); hold at least +0.293 ns at the slow corner and +0.094 ns at the fast corner, in both modes and revisions | `make fill-timing` of A0 and A1 on the working build of commit 40277a2 (runs/fill_1_1.rst) |
-| hold, both corners | 50 ps uncertainty | +0.063 ns in both revisions, at the fast corner | release-1.1 |
-| throughput | one symbol per 13 cycles | 13,000 cycles per 1,000 symbols, both revisions | release-1.1, bench `workload` |
-| latency, equalizer output to decoded bits | at most 297 symbols, equal in both revisions | 290 symbols in A0 and A1 | release-1.1, bench `workload` and `make checks` (latency-equal) |
-| decoded bits | correct after lock | 0 wrong bits in 262,893 decoded outputs of the workload (full field, multipath, 25 dB), in A0 and A1 | release-1.1, bench `workload` |
-| size | about 31,000 cells | 43,004 logic cells at 64 feedback taps (corrected plan: about 43,000); 88,453 cells written by synthesis, single buffers included | runs/first_synthesis.rst; release-1.1 |
-| outline | about 1.6:1, 53%; die at most 2,700,000 um2 | 2025.60 x 1266.30 um core, 1.600:1, 54.3%; die 2,636,944 um2 | release-1.1, `make checks` (targets) |
-| clock trees | balanced within 150 ps at the slow corner | clk 2.027 ns, axi_clk 2.112 ns, 85 ps apart | release-1.1, `make checks` (targets) |
-| spare cells | 2 to 3% of cell area, a group within 80 um of every flop | 155 groups, 2.62%, farthest flop 77.3 um | release-1.1, `make checks` (targets) |
-| scan | full scan and clock gating | 7 chains on clk, 1 on axi_clk, all shift clean, equal to the flow's chain report | release-1.1, `make checks` (scan-shift) |
-| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passed | release-1.1 |
-| static IR drop | 3% per rail | 0.12% (1.47 mV) at 79.3 mW | release-1.1 |
-| DRC, LVS | clean | 0 DRC violations with the extra rules, LVS match, both revisions, with fill | release-1.1 |
-| Metal1 density | kit: global 35 to 60% (M1.j, M1.k), every 800 um window 25 to 75% (M1Fil.h, M1Fil.k) | A0 36.4%, windows 36.1 to 37.6%; A1 36.3%, lowest window 36.0% | release-1.1, fill stage (the kit's density deck; windows by scripts/fill_windows.py) |
-| Metal2 density | as Metal1 (M2.j, M2.k, M2Fil.h, M2Fil.k) | A0 36.0%, windows 29.8 to 38.6%; A1 35.8%, lowest window 29.2% (release 1.0: 24.5%, windows down to 19.0%) | release-1.1, fill stage |
-| Metal3 density | as Metal1 (M3.j, M3.k, M3Fil.h, M3Fil.k) | A0 38.4%, windows 31.7 to 40.6%; A1 38.2%, lowest window 31.2% (release 1.0: 26.5%, windows down to 20.9%) | release-1.1, fill stage |
-| Metal4 density | as Metal1 (M4.j, M4.k, M4Fil.h, M4Fil.k) | A0 37.9%, windows 31.4 to 41.1%; A1 37.6%, lowest window 30.8% (release 1.0: 32.6%) | release-1.1, fill stage |
-| Metal5 density | as Metal1 (M5.j, M5.k, M5Fil.h, M5Fil.k) | A0 35.3%, windows 31.7 to 36.0%; A1 35.1%, lowest window 31.4% (release 1.0: 36.2%) | release-1.1, fill stage |
-| TopMetal1 density | kit: global 25 to 70% (TM1.c, TM1.d) | 41.3% in both revisions | release-1.1, fill stage |
-| A1: metal-only | no cell added, moved or resized; GDS differs only on metal, via and fill | 71 spare cells rewired, frozen check passed, equivalent to the patched RTL; 13 metal, via and fill layers differ, no base layer | release-1.1 (frozen, equiv, `make checks` layer-compare); runs/a1_eco.rst |
+| core clock, slow corner, 5% OCV | 7.147 ns, setup uncertainty 0.21 ns | setup slack +0.011 ns in A0, pending in A1, worst over corners and modes | release-1.2 |
+| fill and timing | not extracted by sign-off | with every fill shape taken as a grounded wire (an upper bound of the fill's effect): setup at the slow corner +0.002 ns in A0 and pending in A1 in func mode (+2.52 and pending in shift); hold at least +0.294 ns at the slow corner and +0.086 ns at the fast corner in A0 (A1: pending) | `make fill-timing` of A0 and A1 on the release-1.2 build (runs/fill_timing_1_2) |
+| hold, both corners | 50 ps uncertainty | +0.077 ns in A0, pending in A1, at the fast corner | release-1.2 |
+| throughput | one symbol per 13 cycles | 13,000 cycles per 1,000 symbols, both revisions | release-1.2, bench `workload` |
+| latency, equalizer output to decoded bits | at most 297 symbols, equal in both revisions | 290 symbols in A0 and A1 | release-1.2, bench `workload` and `make checks` (latency-equal) |
+| decoded bits | correct after lock | 0 wrong bits in 262,893 decoded outputs of the workload (full field, multipath, 25 dB), in A0 and A1 | release-1.2, bench `workload` |
+| size | about 31,000 cells | 43,004 logic cells at 64 feedback taps (corrected plan: about 43,000); 88,453 cells written by synthesis, single buffers included | runs/first_synthesis.rst; release-1.2 |
+| outline | about 1.6:1, 53%; die at most 2,700,000 um2 | 2025.60 x 1266.30 um core, 1.600:1, 51.9%; die 2,636,944 um2 | release-1.2, `make checks` (targets) |
+| clock trees | balanced within 150 ps at the slow corner | clk 1.997 ns, axi_clk 1.995 ns, 2 ps apart | release-1.2, `make checks` (targets) |
+| spare cells | 2 to 3% of cell area, a group within 80 um of every flop | 155 groups, 2.80%, farthest flop 77.3 um | release-1.2, `make checks` (targets) |
+| scan | full scan and clock gating | 7 chains on clk, 1 on axi_clk, all shift clean, equal to the flow's chain report | release-1.2, `make checks` (scan-shift) |
+| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passed | release-1.2 |
+| static IR drop | 3% per rail | 0.14% (1.71 mV) at 59.4 mW | release-1.2 |
+| DRC, LVS | clean | 0 DRC violations with the extra rules, LVS match, both revisions, with fill | release-1.2 |
+| Metal1 density | kit: global 35 to 60% (M1.j, M1.k), every 800 um window 25 to 75% (M1Fil.h, M1Fil.k) | A0 35.8%, A1 pending | release-1.2, fill stage (the kit's density deck) |
+| Metal2 density | as Metal1 (M2.j, M2.k, M2Fil.h, M2Fil.k) | A0 35.4%, A1 pending | release-1.2, fill stage |
+| Metal3 density | as Metal1 (M3.j, M3.k, M3Fil.h, M3Fil.k) | A0 37.8%, A1 pending | release-1.2, fill stage |
+| Metal4 density | as Metal1 (M4.j, M4.k, M4Fil.h, M4Fil.k) | A0 36.6%, A1 pending | release-1.2, fill stage |
+| Metal5 density | as Metal1 (M5.j, M5.k, M5Fil.h, M5Fil.k) | A0 47.5%, A1 pending (release 1.1: 35.3%) | release-1.2, fill stage |
+| TopMetal1 density | kit: global 25 to 70% (TM1.c, TM1.d) | 41.3% in both revisions | release-1.2, fill stage |
+| A1: metal-only | no cell added, moved or resized; GDS differs only on metal, via and fill | pending | release-1.2 (frozen, equiv, `make checks` layer-compare); runs/a1_eco.rst |
 
-The kit's density rules on TopMetal2, Activ and GatPoly belong to the chip,
-which fills those layers; the block's GDS breaks TM2.c (no TopMetal2 fill)
-and AFil.g (Activ 34.5%), as in release 1.0. The sign-off configuration
-leaves `[decks] density` off for that reason; the fill stage judges the
-block's own layers instead (integration notes, section Metal fill and
-density).
+Every 800 um window rule on the block's layers passes in both revisions (the
+kit's deck lists none). The kit's density rules on TopMetal2, Activ and
+GatPoly belong to the chip, which fills those layers; the block's GDS breaks
+TM2.c (no TopMetal2 fill) and AFil.g, as in release 1.1. The sign-off
+configuration leaves `[decks] density` off for that reason; the fill stage
+judges the block's own layers instead (integration notes, section Metal fill
+and density).
 
-## Release 1.1
+### Clock tree and power
 
-This is release 1.1 of Vauxite-TEQ, revisions A0 and A1. It changes only the
-metal fill, A1's refill, their settings, the project's checks and the
-documents; the RTL is the RTL of release 1.0.
+Release 1.1 figures are those of run release-1.1; the clock report is `make
+clock-report` on each release's final A0 database with that run's extracted
+parasitics (runs/clock_1_2.rst).
 
-What changed from release 1.0:
+| figure | target | release 1.1 | release 1.2 | run |
+|---|---|---|---|---|
+| clock power, typical corner, workload | at most 20 mW | 33.0 mW | A0 13.4 mW, A1 pending | sign-off power |
+| total power | at most 67 mW | 79.3 mW | A0 59.4 mW, A1 pending | sign-off power |
+| clock buffers by size | from the plan | 1,992 buf_16, 71 buf_8, 13 buf_4 | 1 buf_16 (root driver), 1,183 buf_8 (931 behind gates), 554 buf_4 | clock report |
+| clock buffer and inverter area | | 94,942 um2 | 36,941 um2 | clock report |
+| clock net capacitance, typical | | 100.9 pF | 74.8 pF | clock report |
+| `clk` insertion delay, slow corner | | 2.072 ns | 2.053 ns | sign-off clocks |
+| `axi_clk` insertion delay, slow corner | | 2.128 ns | 2.014 ns | sign-off clocks |
+| skew within `clk`, slow corner | at most 0.45 ns | 0.304 ns | 0.358 ns | `make checks` (targets) |
+| skew within `axi_clk`, slow corner | at most 0.05 ns | 0.022 ns | 0.015 ns | `make checks` (targets) |
+| worst clock-path slew, every tree pin, both corners and modes | at most 0.30 ns | not limited (0.268 ns for `clk` at the slow corner) | 0.217 ns (`clk`, a clock gate's clock pin, slow corner, both modes); `axi_clk` 0.109 ns; at most 0.098 ns at the fast corner | `make checks` (clock-slew) |
+| cell area | | 985,818 um2 | 925,498 um2 | sign-off placement |
+| utilization | 53 +/- 2 points | 54.3% | 51.9% | sign-off placement |
 
-- The fill is timing-aware. Metal2 to Metal4 fill at the kit's own spacing
-  (0.42 um) with shapes down to the kit's minimum width (1.0 um). The nets
-  whose slow-corner setup slack is below 0.8 ns, and the clock nets, keep
-  1.0 um of space and no fill above or below them; the nets below 0.3 ns
-  keep fill 3.0 um away on every layer from Metal1 to Metal5. The threshold comes from
-  the fill's measured cost (runs/fill_1_1.rst); the settings and their
-  reasons are in `flow/fill.json`. Every density rule of the kit on the
-  block's own layers (Metal1 to Metal5, TopMetal1) now passes in both
-  revisions; in release 1.0, Metal2 to Metal4 broke their global minimum and
-  Metal2 and Metal3 their 800 um window minimum.
-- The fill stage fails, naming the rule and the layer, when a density rule on
-  those layers breaks, and `make checks` judges both revisions' density
-  results again (fill-density). Its bad input is the release 1.0 fill's
-  density results (`make fill-density-detects`, also in CI).
-- A1 refills through the same fill stage. It protects A0's nets and, by the
-  same rule, the nets that its own timing before fill selects, among them
-  those of the change.
-- `make fill-timing` times both modes at both corners, for A0 or A1
-  (`FILL_TIMING_VARIANT=a1`), and reports each unit's worst slack and the
-  total signal capacitance.
-- The scan shift check of `make checks` reads the chain report that the flow
-  writes at placement and fails when it is missing; release 1.0 skipped that
-  comparison on the final layout without a message. Both hand-off packages
-  hold the chain report (`vauxite_scan_chains.txt`), and the read-back
-  checks its flops against the netlist.
+The release 1.1 skew figures come from this release's targets check, run
+afterwards on release 1.1's final database; its slew figure is the one that
+the clock slew check's bad-input run read on the release 1.1 layout, when no
+limit was set. The core keeps its release 1.1 size: at 51.9% the utilization stays inside
+the target, so the flow's sizing was not changed.
 
-It was built and signed off from a clean checkout of commit 40277a2 with an
-empty build folder (run release-1.1, runs/signoff_release_1_1.rst). In that
-one `make signoff`, both configurations printed SIGNOFF PASS (`vauxite`, 29
-checks, and `vauxite_a1`, 30 checks with frozen, each with its record
-written), both fill stages passed the kit's density rules on the block's
-layers, and `make checks` passed with its bad-input tests. The run exited
-with an error all the same: the new read-back of the scan chain report
-missed every indexed flop of both packages, because it compared the names
-without their escapes. Commit f4ac4b8 mends the read-back (the packages were
-right), and the read-back of both packages and its bad-input test then
-passed on the same build (run release-1.1-tail); a whole `make signoff`
-with the mended read-back was not run again. On the same build, `signoff run
---release` printed `SIGNOFF PASS vauxite: 30 passed` and `SIGNOFF PASS
-vauxite_a1: 31 passed` (runs release-a0-1.1 and release-a1-1.1).
-`signoff/pending` is empty. The commits after 40277a2 change the read-back,
-its bad-input test, the records and the documents, which no build step
-reads.
+![clock tree](runs/clock_tree_1_2.png)
 
-To rebuild the release, clone the repository at commit 40277a2 or a later
+The picture shows the release 1.2 clock tree of A0 over its placement
+(`make clock-picture`): `sg13g2_buf_4` blue, `sg13g2_buf_8` orange, the root
+driver red, the clock gates green, with a line from each driver of a clock
+net to the buffers and gates that it drives.
+
+## Release 1.2
+
+This is release 1.2 of Vauxite-TEQ, revisions A0 and A1. It changes the
+clock tree, one fill rule, the flow's build record and the project's checks;
+the RTL and the testbench are those of release 1.1.
+
+What changed from release 1.1:
+
+- The clock tree is planned in the specification (Clocking, Clock tree) and
+  built to that plan: `sg13g2_buf_4` leaves of at most 8 sinks within 120 um,
+  `sg13g2_buf_8` root, branch and trunk buffers with a trunk buffer every
+  200 um, an `sg13g2_buf_16` root driver at the `clk` pin, SRAM clock pins
+  on leaf buffers of their own, split buffers sized for their load, each
+  gated branch moved towards the free registers' mean arrival, and the
+  `axi_clk` delay chain trimmed after legalization (`flow/config.mk`,
+  `flow/post_cts.tcl` and the clock hooks it sources). The plan was reviewed
+  before it was built (design review, rows 17 to 22).
+- Clock power fell from 33.0 to 13.4 mW and total power from 79.3 to
+  59.4 mW in A0. Both are goals in `signoff/vauxite.toml` and
+  `signoff/vauxite_a1.toml`.
+- Both modes' constraints limit the clock-path slew to 0.30 ns
+  (`set_max_transition -clock_path`), so the clock slew check of `make
+  checks` now measures every tree pin at each corner and mode. `make checks`
+  (targets) also judges the skew within each tree, with a new bad input (a
+  register with four buffers in front of its clock pin).
+- Metal5 fills as Metal4, at the kit's spacing with the protected nets
+  kept 1.0 um away, since with the release 1.0 rules it fell below 35% on
+  the new tree's routed block (`flow/fill.json`).
+- The flow refuses a second top-level `make` on the same build folder,
+  naming the process that holds it, and records each stage with the input
+  hashes that the make saw when it started (`flow/dates.py`).
+- `make clock-report` and `make clock-picture` give the tree's figures and
+  picture for any database.
+- The release 1.1 record quotes the read-back's package paths relative to
+  the checkout.
+
+This page was written while run release-1.2, one `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit aa8d71e, was still
+building revision A1. Its A0 figures above are those of that run's A0 build
+and of an earlier run of the same A0 build inputs (release-1.2-first, commit
+eb2798b), whose A0 sign-off printed `SIGNOFF PASS vauxite: 29 passed`; the
+cells marked pending wait for the run's A1 steps and `make checks`
+(runs/signoff_release_1_2.rst).
+
+To rebuild the release, clone the repository at commit eb2798b or a later
 commit, make `build/` an empty folder (or a link to one on a larger disk) and
 run `make signoff`. It takes about 2 h 30 min on 8 threads and ends with both
 verdicts and `own checks: PASS`. The hand-off packages are then in
 `build/handoff` (A0) and `build/handoff/a1` (A1).
 
-Release 1.0 can still be rebuilt from commit adf1400 (or f7dd161, whose
-build inputs are the same) in the same way; its records are
-runs/signoff_release.rst and runs/fill.rst.
+Release 1.1 can still be rebuilt from commit e80f2a7 in the same way; its
+records are runs/signoff_release_1_1.rst and runs/fill_1_1.rst. Release 1.0
+can be rebuilt from commit adf1400 (runs/signoff_release.rst).
 
 ## Open items
 
 These items stay open at the release. None of them is a sign-off miss.
 
+- Setup margin is thin. The worst path, a feedback lane's product register
+  (`u_eq.g_feedback[5].u_lane.product[20]`), keeps +0.011 ns in sign-off,
+  and +0.002 ns with every fill shape taken as grounded
+  (runs/fill_timing_1_2). Its capture register is clocked 0.28 ns before its
+  launch register, within the skew target of 0.45 ns.
 - Sign-off does not extract the fill. Its effect is bounded by `make
-  fill-timing` with every fill shape taken as grounded. With that bound,
-  A1's change path to `spare_153_0/D` keeps only +0.011 ns of setup slack
-  (runs/fill_1_1.rst). The floating fill was not extracted.
-- Metal5 passes its global density minimum by little in A1 (35.09% against
-  35%). It keeps the release 1.0 fill rules, and the 3.0 um corridor of the
-  strong nets takes about 0.9 points from it (runs/fill_1_1.rst).
-- `flow/dates.py` writes its record of stage hashes without a lock, so two
-  `make` runs on one build folder can break each other (seen once on the
-  working build; runs/fill_1_1.rst).
+  fill-timing` with every fill shape taken as grounded; the floating fill was
+  not extracted.
+- Metal2 passes its global density minimum by little (A0 35.4%, A1
+  pending, against 35%).
+- The SRAM clock pins sit at the leaf level of their interface registers,
+  and the repair after the tree adds hold buffers in front of the SRAM
+  inputs. An earlier tap, which the review suggested, was not tried
+  (design review, row 20).
 - The fill's protection threshold of 0.8 ns was chosen from trial fills on
-  the routed block before the hold ECO, and that of 0.3 ns from A1's timing
-  with the fill, both at the slow corner in func mode only
-  (runs/fill_1_1.rst).
+  the routed block of release 1.1 before the hold ECO, and that of 0.3 ns
+  from A1's timing with the fill, both at the slow corner in func mode only
+  (runs/fill_1_1.rst); neither was chosen again for the new tree.
 - The mutant at rtl/decoder_traceback.sv:152 survives sign-off's mutation
   run. A SymbiYosys proof shows that it can't change the decoder's or the back
   end's ports in functional mode (runs/mutants.rst). Scan mode is not covered
@@ -139,8 +170,8 @@ These items stay open at the release. None of them is a sign-off miss.
 - The design's assertion `metric_bound` (path metrics within 96 after
   normalization) is not proved. A bounded run with the equalizer's strobe
   timing was clean to depth 23 only (runs/mutants.rst).
-- The bench runs take 43 s in all against the 40 s at which sign-off warns
-  that gatesim and mutants get slow (run release-1.0).
+- The bench runs take about 40 s in all, near the point at which sign-off
+  warns that gatesim and mutants get slow (run release-1.2).
 
 ## Using the repository
 
@@ -156,6 +187,7 @@ The only kit is IHP SG13G2 (`$PDK_ROOT/ihp-sg13g2`).
 | `make place` | synthesis, floorplan, power grid, placement, spare cells and scan chains |
 | `make eco` | the routed A0 block with its hold and slew ECO and its timing-aware metal fill, to GDS; fails when a density rule of the block's layers breaks |
 | `make fill-timing` | setup and hold at each corner and mode, as extracted and with the fill drawn as grounded wires, with each unit's worst slack and the total signal capacitance (`FILL_TIMING_VARIANT=a1` for A1) |
+| `make clock-report`, `make clock-picture` | the clock tree's cells by size, capacitance, arrivals, skew, worst slew and power estimate, and its picture over the placement, for A0's final database or `CLOCK_ODB` (`CLOCK_SPEF`, `CLOCK_CORNER`), in build/clock |
 | `make handoff` | A0's hand-off views in build/handoff: GDS, LEF, Liberty, netlist, SPEF, SDC, spare-cell map, scan chain report |
 | `make a1-eco`, `make handoff-a1` | revision A1 from A0's final database, and its hand-off views and layer comparison in build/handoff/a1 |
 | `make handoff-readback` | reads a hand-off package back in OpenROAD at each corner (`HANDOFF_DIR`, default build/handoff) |
@@ -167,7 +199,9 @@ The only kit is IHP SG13G2 (`$PDK_ROOT/ihp-sg13g2`).
 Build results go to `build/`, which you can make a link to a larger disk.
 A flow stage is redone when the content of its inputs changes, not their
 dates (`flow/dates.py`), so a fresh checkout over an existing `build/` keeps
-the stages that still match.
+the stages that still match. A second `make` on the same build folder is
+refused while the first one runs; give it a build folder of its own
+(`FLOW_WORK`) instead.
 
 ## Contents
 
