@@ -224,7 +224,7 @@ extracted parasitics of the corner; the targets are ``make checks``
      - clock report, typ
    * - clock power
      - at most 20 mW, about 14 mW expected
-     - 13.36 mW (A1 pending)
+     - 13.36 mW (A1 13.37 mW)
      - sign-off power, workload activity
    * - worst clock-path slew
      - at most 0.30 ns at every pin, both corners and modes

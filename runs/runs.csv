@@ -56,3 +56,7 @@ working-1.2,2026-12-25,19112d2 with the review's fixes (working build),fill stag
 release-1.2-first A0,2026-12-25,eb2798b clean checkout,make signoff SIGNOFF_FLAGS=--record (8 threads; stopped in A1 sign-off),0.0108,0.000,0.077,0,0,925498,"SIGNOFF PASS vauxite with 29 checks; clock 13.36 mW, total 59.40 mW; density PASS (Metal2 35.44%, Metal5 47.45%); A1 before fill -0.132 ns at spare_153_0/D (runs/a1_eco.rst)"
 a1-flag-trial,2026-12-25,aa8d71e A1 ECO on the release-1.2-first A0 database,A1 ECO (no fill),,,,,,,"flag at the tree's end: its input +1.830 ns, clear path +5.61 ns, read path +3.66 ns at the slow corner (extracted, scaled 1.12)"
 ci-trial-aa8d71e,2026-12-25,aa8d71e clean clone,bash .ci/run with an empty HOME,,,,,,,8 passed 0 failed
+release-1.2 A0,2026-12-25,aa8d71e clean checkout,make signoff SIGNOFF_FLAGS=--record (8 threads),0.0108,0.000,0.077,0,0,925498,"SIGNOFF PASS vauxite with 29 checks (record written); clock 13.36 mW, total 59.40 mW, utilization 51.9%; density PASS (Metal2 35.44%); fill-timing grounded +0.0023 ns (runs/signoff_release_1_2.rst)"
+release-1.2 A1,2026-12-25,aa8d71e clean checkout,same make signoff,0.0108,0.000,0.079,0,0,925498,"SIGNOFF PASS vauxite_a1 with 30 checks incl. frozen; clock 13.37 mW, total 59.42 mW; density PASS (Metal2 35.37%); read-back of both packages PASS; make checks PASS with bad inputs; whole run 2 h 40 min, exit 0"
+release-a0-1.2,2026-12-25,aa8d71e clean checkout build,signoff run --release of A0 (-j 4),0.0108,0.000,0.077,0,0,925498,SIGNOFF PASS vauxite with 30 checks; record 17 of 17
+release-a1-1.2,2026-12-25,aa8d71e clean checkout build,signoff run --release of A1 (-j 4),0.0108,0.000,0.079,0,0,925498,SIGNOFF PASS vauxite_a1 with 31 checks; record 17 of 17

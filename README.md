@@ -23,9 +23,9 @@ metal fill, and wrote runs/signoff.csv.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 7.147 ns, setup uncertainty 0.21 ns | setup slack +0.011 ns in A0, pending in A1, worst over corners and modes | release-1.2 |
-| fill and timing | not extracted by sign-off | with every fill shape taken as a grounded wire (an upper bound of the fill's effect): setup at the slow corner +0.002 ns in A0 and pending in A1 in func mode (+2.52 and pending in shift); hold at least +0.294 ns at the slow corner and +0.086 ns at the fast corner in A0 (A1: pending) | `make fill-timing` of A0 and A1 on the release-1.2 build (runs/fill_timing_1_2) |
-| hold, both corners | 50 ps uncertainty | +0.077 ns in A0, pending in A1, at the fast corner | release-1.2 |
+| core clock, slow corner, 5% OCV | 7.147 ns, setup uncertainty 0.21 ns | setup slack +0.011 ns in A0, +0.011 ns in A1, worst over corners and modes | release-1.2 |
+| fill and timing | not extracted by sign-off | with every fill shape taken as a grounded wire (an upper bound of the fill's effect): setup at the slow corner +0.002 ns in A0 and +0.002 ns in A1 in func mode (+2.52 and +2.50 ns in shift); hold at least +0.294 ns at the slow corner and +0.086 ns at the fast corner in A0 (A1: at least +0.295 ns at the slow corner and +0.087 ns at the fast corner) | `make fill-timing` of A0 and A1 on the release-1.2 build (runs/fill_timing_1_2) |
+| hold, both corners | 50 ps uncertainty | +0.077 ns in A0, +0.079 ns in A1, at the fast corner | release-1.2 |
 | throughput | one symbol per 13 cycles | 13,000 cycles per 1,000 symbols, both revisions | release-1.2, bench `workload` |
 | latency, equalizer output to decoded bits | at most 297 symbols, equal in both revisions | 290 symbols in A0 and A1 | release-1.2, bench `workload` and `make checks` (latency-equal) |
 | decoded bits | correct after lock | 0 wrong bits in 262,893 decoded outputs of the workload (full field, multipath, 25 dB), in A0 and A1 | release-1.2, bench `workload` |
@@ -37,13 +37,13 @@ metal fill, and wrote runs/signoff.csv.
 | layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passed | release-1.2 |
 | static IR drop | 3% per rail | 0.14% (1.71 mV) at 59.4 mW | release-1.2 |
 | DRC, LVS | clean | 0 DRC violations with the extra rules, LVS match, both revisions, with fill | release-1.2 |
-| Metal1 density | kit: global 35 to 60% (M1.j, M1.k), every 800 um window 25 to 75% (M1Fil.h, M1Fil.k) | A0 35.8%, A1 pending | release-1.2, fill stage (the kit's density deck) |
-| Metal2 density | as Metal1 (M2.j, M2.k, M2Fil.h, M2Fil.k) | A0 35.4%, A1 pending | release-1.2, fill stage |
-| Metal3 density | as Metal1 (M3.j, M3.k, M3Fil.h, M3Fil.k) | A0 37.8%, A1 pending | release-1.2, fill stage |
-| Metal4 density | as Metal1 (M4.j, M4.k, M4Fil.h, M4Fil.k) | A0 36.6%, A1 pending | release-1.2, fill stage |
-| Metal5 density | as Metal1 (M5.j, M5.k, M5Fil.h, M5Fil.k) | A0 47.5%, A1 pending (release 1.1: 35.3%) | release-1.2, fill stage |
+| Metal1 density | kit: global 35 to 60% (M1.j, M1.k), every 800 um window 25 to 75% (M1Fil.h, M1Fil.k) | A0 35.8%, A1 35.8% | release-1.2, fill stage (the kit's density deck) |
+| Metal2 density | as Metal1 (M2.j, M2.k, M2Fil.h, M2Fil.k) | A0 35.4%, A1 35.4% | release-1.2, fill stage |
+| Metal3 density | as Metal1 (M3.j, M3.k, M3Fil.h, M3Fil.k) | A0 37.8%, A1 37.7% | release-1.2, fill stage |
+| Metal4 density | as Metal1 (M4.j, M4.k, M4Fil.h, M4Fil.k) | A0 36.6%, A1 36.5% | release-1.2, fill stage |
+| Metal5 density | as Metal1 (M5.j, M5.k, M5Fil.h, M5Fil.k) | A0 47.5%, A1 47.3% (release 1.1: 35.3%) | release-1.2, fill stage |
 | TopMetal1 density | kit: global 25 to 70% (TM1.c, TM1.d) | 41.3% in both revisions | release-1.2, fill stage |
-| A1: metal-only | no cell added, moved or resized; GDS differs only on metal, via and fill | pending | release-1.2 (frozen, equiv, `make checks` layer-compare); runs/a1_eco.rst |
+| A1: metal-only | no cell added, moved or resized; GDS differs only on metal, via and fill | 73 spare cells from 34 groups rewired, frozen check passed (9 of 9), equivalent to the patched RTL; 14 metal, via and fill layers differ, no base layer | release-1.2 (frozen, equiv, `make checks` layer-compare); runs/a1_eco.rst |
 
 Every 800 um window rule on the block's layers passes in both revisions (the
 kit's deck lists none). The kit's density rules on TopMetal2, Activ and
@@ -61,8 +61,8 @@ parasitics (runs/clock_1_2.rst).
 
 | figure | target | release 1.1 | release 1.2 | run |
 |---|---|---|---|---|
-| clock power, typical corner, workload | at most 20 mW | 33.0 mW | A0 13.4 mW, A1 pending | sign-off power |
-| total power | at most 67 mW | 79.3 mW | A0 59.4 mW, A1 pending | sign-off power |
+| clock power, typical corner, workload | at most 20 mW | 33.0 mW | A0 13.4 mW, A1 13.4 mW | sign-off power |
+| total power | at most 67 mW | 79.3 mW | A0 59.4 mW, A1 59.4 mW | sign-off power |
 | clock buffers by size | from the plan | 1,992 buf_16, 71 buf_8, 13 buf_4 | 1 buf_16 (root driver), 1,183 buf_8 (931 behind gates), 554 buf_4 | clock report |
 | clock buffer and inverter area | | 94,942 um2 | 36,941 um2 | clock report |
 | clock net capacitance, typical | | 100.9 pF | 74.8 pF | clock report |
@@ -123,17 +123,21 @@ What changed from release 1.1:
 - The release 1.1 record quotes the read-back's package paths relative to
   the checkout.
 
-This page was written while run release-1.2, one `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit aa8d71e, was still
-building revision A1. Its A0 figures above are those of that run's A0 build
-and of an earlier run of the same A0 build inputs (release-1.2-first, commit
-eb2798b), whose A0 sign-off printed `SIGNOFF PASS vauxite: 29 passed`; the
-cells marked pending wait for the run's A1 steps and `make checks`
-(runs/signoff_release_1_2.rst).
+It was built and signed off from a clean checkout of commit aa8d71e with an
+empty build folder (run release-1.2, runs/signoff_release_1_2.rst). In that
+one `make signoff`, both configurations printed SIGNOFF PASS (`vauxite`, 29
+checks, and `vauxite_a1`, 30 checks with frozen, each with its record
+written), both fill stages passed the kit's density rules on the block's
+layers, the read-back of both hand-off packages passed, and `make checks`
+passed with its bad-input tests. On the same build, `signoff run --release`
+printed `SIGNOFF PASS vauxite: 30 passed` and `SIGNOFF PASS vauxite_a1: 31
+passed` (runs release-a0-1.2 and release-a1-1.2). `signoff/pending` is
+empty. The commits after aa8d71e change only the records and documents,
+which no build step reads.
 
-To rebuild the release, clone the repository at commit eb2798b or a later
+To rebuild the release, clone the repository at commit aa8d71e or a later
 commit, make `build/` an empty folder (or a link to one on a larger disk) and
-run `make signoff`. It takes about 2 h 30 min on 8 threads and ends with both
+run `make signoff`. It takes about 2 h 40 min on 8 threads and ends with both
 verdicts and `own checks: PASS`. The hand-off packages are then in
 `build/handoff` (A0) and `build/handoff/a1` (A1).
 
@@ -154,7 +158,7 @@ These items stay open at the release. None of them is a sign-off miss.
   fill-timing` with every fill shape taken as grounded; the floating fill was
   not extracted.
 - Metal2 passes its global density minimum by little (A0 35.4%, A1
-  pending, against 35%).
+  35.4%, against 35%).
 - The SRAM clock pins sit at the leaf level of their interface registers,
   and the repair after the tree adds hold buffers in front of the SRAM
   inputs. An earlier tap, which the review suggested, was not tried
@@ -170,8 +174,8 @@ These items stay open at the release. None of them is a sign-off miss.
 - The design's assertion `metric_bound` (path metrics within 96 after
   normalization) is not proved. A bounded run with the equalizer's strobe
   timing was clean to depth 23 only (runs/mutants.rst).
-- The bench runs take about 40 s in all, near the point at which sign-off
-  warns that gatesim and mutants get slow (run release-1.2).
+- The bench runs took 40.8 s in all in A0 (run release-1.2), against the
+  40 s at which sign-off warns that gatesim and mutants get slow.
 
 ## Using the repository
 
