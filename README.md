@@ -16,7 +16,7 @@ metal-only as revision A1, which adds two changes through the spare cells.
 ## Targets and results
 
 Every figure below comes from one `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit eb2798b with an empty build folder (run
+clean checkout of commit aa8d71e with an empty build folder (run
 `release-1.2`, runs/signoff_release_1_2.rst), unless the last column names
 another run. The run rebuilt both revisions from synthesis to GDS with the
 metal fill, and wrote runs/signoff.csv.
