@@ -6,7 +6,7 @@ ECO_TRIAL ?= build/eco-trial
 ECO_A0_RESULTS ?= build/flow/results/ihp-sg13g2/vauxite
 ECO_A0_ODB ?= $(firstword $(wildcard $(addprefix $(ECO_A0_RESULTS)/,eco/6_final.odb base/6_final.odb base/5_route.odb)))
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
-ECO_SLOW_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_SLOW_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # Routing layers as the flow sets them
 ECO_ENV = PROJECT_DIR=$(CURDIR) FLOW_DIR=$(CURDIR)/flow ECO_DIR=$(CURDIR)/$(ECO_TRIAL) \

@@ -66,7 +66,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_liberty $platform/lib/sg13g2_stdcell_${corner}_$cell_condition.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_$cell_condition.lib
 foreach macro $::env(HANDOFF_SRAMS) {
   read_lef $sram_dir/lef/$macro.lef
   read_liberty $sram_dir/lib/${macro}_${corner}_$sram_condition.lib

@@ -113,3 +113,16 @@ sources.VSS = [
   ["TopMetal1", 1913.68, 119.49], ["TopMetal1", 1913.68, 269.49], ["TopMetal1", 1913.68, 419.49], ["TopMetal1", 1913.68, 569.49], ["TopMetal1", 1913.68, 719.49], ["TopMetal1", 1913.68, 869.49], ["TopMetal1", 1913.68, 1019.49], ["TopMetal1", 1913.68, 1169.49],
   ["TopMetal1", 1989.28, 119.49], ["TopMetal1", 1989.28, 269.49], ["TopMetal1", 1989.28, 419.49], ["TopMetal1", 1989.28, 569.49], ["TopMetal1", 1989.28, 719.49], ["TopMetal1", 1989.28, 869.49], ["TopMetal1", 1989.28, 1019.49], ["TopMetal1", 1989.28, 1169.49],
 ]
+
+# Standard-cell Liberty: the kit's revision 0.1.4 (November 2025), read in place of the platform's 0.1.3 at every corner
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
