@@ -11,6 +11,11 @@ set_timing_derate -late 1.05 -net_delay
 # Clock-path slew at every pin of both trees
 set_max_transition -clock_path 0.30 [all_clocks]
 
+# Data-path slew, from the scan flop's setup tables (specification, Clocking, Data-path slew):
+# on every pin that a clock times, and on the few that none does (the reset inputs ahead of their synchronizers)
+set_max_transition -data_path 0.50 [all_clocks]
+set_max_transition 0.50 [current_design]
+
 # Drive and load every port
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

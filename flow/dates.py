@@ -30,7 +30,7 @@ STAGES = [
      ["route.stamp", "base/5_1_*", "base/route.guide"]),
     ("route", [], ["base/5_2_*", "base/5_3_*", "base/5_route*"]),
     ("finish", ["flow/cut_resistance.tcl"], ["base/6_*"]),
-    ("eco", ["flow/eco_extract.tcl", "flow/eco_repair.tcl", "flow/flow.mk"], ["eco/6_0_*", "eco/eco_before.spef"]),
+    ("eco", ["flow/eco_extract.tcl", "flow/eco_repair.tcl", "flow/flow.mk"], ["eco/6_0_*", "eco/eco_before.spef", "eco/eco_before_slow.spef"]),
     ("fill", ["flow/metal_fill.tcl", "flow/fill.json", "flow/fill_nets.tcl", "flow/fill_keepout.py", "scripts/fill_density.py"],
      ["eco/6_1_*", "eco/6_final*", "eco/fill_nets_*", "eco/fill_slow.spef"]),
     ("a1", ["design.json", "eco/a1.patch", "eco/a1_design.py", "eco/a1_eco.tcl", "eco/eco.mk"], ["a1/*", "a1.design"]),

@@ -7,3 +7,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_before.spef
 puts "ECO: wrote $::env(RESULTS_DIR)/eco_before.spef"
+
+# The same wires spread to the slow corner as sign-off spreads them (capacitance +12%), for the setup repair
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(RESULTS_DIR)/eco_before_slow.spef
+puts "ECO: wrote $::env(RESULTS_DIR)/eco_before_slow.spef"

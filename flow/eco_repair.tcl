@@ -1,4 +1,4 @@
-# Hold repair on the routed block
+# Setup and hold repair on the routed block
 
 # Load the routed block at both corners
 define_corners {*}$::env(CORNERS)
@@ -14,10 +14,32 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
 
-# Time it on the extracted wires, as sign-off does
-read_spef $::env(RESULTS_DIR)/eco_before.spef
+# Time it on the extracted wires: at the slow corner spread as sign-off spreads them, for the setup repair;
+# at the fast corner as extracted, which with the hold margin below gave sign-off +0.077 ns in release 1.2,
+# where the spread wires (-12%) read the block 0.037 ns worse and asked for twice the hold cells
+read_spef -corner slow $::env(RESULTS_DIR)/eco_before_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/eco_before.spef
+report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
+
+# Note the pins on every net, so that each net whose connections an edit changes is routed again
+proc net_connections {block} {
+  set connections [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set connections [$net getName] [lsort $pins]
+  }
+  return $connections
+}
 
 # Note every cell, its status and its master, with the fill taken out
 set block [ord::get_db_block]
@@ -28,7 +50,95 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getPlacementStatus]
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set connections_before [net_connections $block]
+
+# Take out chains of the setup repair's buffers: single-load buffers in a row, which the repair at global
+# routing left on the lanes' tap update paths (up to 17 sg13g2_buf_1 and 2 ns on one path of release 1.2).
+# A chain of ECO_CHAIN_MIN or more goes; the setup repair below buffers the net again where it needs it.
+# This comes before the incremental global route, which would try to join the old routes of the two nets.
+proc single_load_buffer {net} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+    return ""
+  }
+  set inst [lindex $loads 0]
+  if {![string match rebuffer* [$inst getName]] || [$inst isDoNotTouch]} {
+    return ""
+  }
+  return $inst
+}
+proc buffer_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+set chain_removed {}
+set chain_loads {}
+set chains 0
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  # Start only at a chain's first buffer
+  set input [buffer_input $inst]
+  set driver [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+  if {$driver ne "NULL" && $driver ne "" && [string match rebuffer* [[$driver getInst] getName]] \
+    && [single_load_buffer $input] ne ""} continue
+  set chain [list $inst]
+  set next [single_load_buffer [buffer_output $inst]]
+  while {$next ne ""} {
+    lappend chain $next
+    set next [single_load_buffer [buffer_output $next]]
+  }
+  if {[llength $chain] >= $::env(ECO_CHAIN_MIN)} {
+    incr chains
+    foreach link $chain {
+      lappend chain_removed [$link getName]
+    }
+    foreach iterm [[buffer_output [lindex $chain end]] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend chain_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+}
+puts "ECO: $chains buffer chains of $::env(ECO_CHAIN_MIN) or more, [llength $chain_removed] buffers"
+if {[llength $chain_removed] > 0} {
+  # remove_buffers with no argument would take out every buffer, the clock tree's too
+  remove_buffers {*}$chain_removed
+}
+set chain_ends {}
+foreach pin $chain_loads {
+  lassign $pin inst_name mterm_name
+  set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+  lappend chain_ends [list $iterm [$iterm getNet]]
+}
+
 global_route -start_incremental
+
+# Connect the chains' loads again inside the incremental route, so that it routes their nets afresh
+foreach end $chain_ends {
+  lassign $end iterm net
+  $iterm disconnect
+  $iterm connect $net
+}
 
 # Hold the nets that exceed the fanout limit only through antenna diodes.
 # The resizer counts diodes as loads and sign-off does not, and buffers added for them broke capacitance and setup.
@@ -55,6 +165,10 @@ puts "ECO: [llength $held] nets over the fanout limit only through antenna diode
 # Slew and capacitance with a margin: sign-off extracts the slow corner at maximum RC, which read
 # 0.6255 ns at two SRAM data pins (limit 0.5952) where this session's nominal extraction read less.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
+# Setup at the slow corner with a margin for the metal fill and for sign-off's own extraction
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+report_worst_slack -max -digits 3
 foreach net $held {
   $net setDoNotTouch 0
 }
@@ -115,7 +229,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $resized] resized, [dict size $touched] nets rerouted"
+# and every net whose connections changed: removed buffers, swapped pins
+set rewired 0
+dict for {name pins} [net_connections $block] {
+  if {[dict exists $touched $name]} continue
+  if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
+    incr rewired
+  }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added in all, [llength $resized] resized, $rewired nets with changed connections, [dict size $touched] nets rerouted"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

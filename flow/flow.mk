@@ -5,7 +5,7 @@ FLOW_WORK ?= $(abspath build/flow)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK)
 
 .PHONY: synth floorplan place cts grt route finish eco fill-timing handoff power-sources floorplan-check floorplan-check-detects \
-  clock-report clock-picture
+  clock-report clock-picture data-slew
 
 # Judge built stages by the content of their inputs, not by file dates, once for each top-level make.
 # A fresh checkout gives every file a new date, and a restored build folder can be newer than changed inputs.
@@ -72,8 +72,9 @@ finish: route
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/vauxite/base
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/vauxite/eco
 
-# Delay cell, hold margin (ns) and slew and capacitance margin (%) of the ECO
-ECO_SETTINGS = ECO_HOLD_CELL=sg13g2_dlygate4sd1_1 ECO_HOLD_MARGIN=0.1 ECO_SLEW_MARGIN=15
+# Delay cell, hold margin (ns), slew and capacitance margin (%), setup margin (ns) and shortest buffer chain
+# taken out, of the ECO
+ECO_SETTINGS = ECO_HOLD_CELL=sg13g2_dlygate4sd1_1 ECO_HOLD_MARGIN=0.1 ECO_SLEW_MARGIN=15 ECO_SETUP_MARGIN=0.10 ECO_CHAIN_MIN=4
 
 eco: finish
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
@@ -204,3 +205,24 @@ clock-picture:
 	mkdir -p $(CLOCK_OUT)
 	CLOCK_DUMP_ODB=$(CLOCK_ODB) CLOCK_DUMP=$(CLOCK_OUT)/tree.txt openroad -no_init -no_splash -exit scripts/clock_tree_dump.tcl
 	$(PYTHON) scripts/clock_tree_picture.py $(CLOCK_OUT)/tree.txt $(CLOCK_OUT)/clock_tree.png
+
+# Data-path slew survey of a layout at one corner and mode: SLEW_ODB (default A0's final), SLEW_SPEF (default
+# sign-off's extraction of A0 at that corner), SLEW_CORNER, SLEW_MODE. A report only; sign-off judges the limit.
+SLEW_ODB ?= $(ECO_RESULTS)/6_final.odb
+SLEW_CORNER ?= slow
+SLEW_MODE ?= func
+SLEW_CONDITION = $(word 2,$(subst :, ,$(filter $(SLEW_CORNER):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C)))
+SLEW_SPEF ?= $(abspath build/signoff/vauxite/parasitics/$(SLEW_CONDITION).spef)
+SLEW_OUT ?= $(abspath build/slew)
+SLEW_SRAM_CONDITION = $(subst m40C,m55C,$(SLEW_CONDITION))
+SLEW_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(SLEW_CONDITION).lib \
+  $(foreach macro,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['macros']))"),\
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(SLEW_SRAM_CONDITION).lib)
+
+data-slew:
+	mkdir -p $(SLEW_OUT)
+	SLEW_ODB=$(SLEW_ODB) SLEW_SPEF=$(SLEW_SPEF) SLEW_SDC=$(abspath constraints)/vauxite_$(SLEW_MODE).sdc \
+	  SLEW_LIBS="$(SLEW_LIBS)" \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/data_slew.tcl > $(SLEW_OUT)/$(SLEW_CORNER)_$(SLEW_MODE).log 2>&1 \
+	  || { tail -5 $(SLEW_OUT)/$(SLEW_CORNER)_$(SLEW_MODE).log; exit 1; }
+	grep "^data-slew: " $(SLEW_OUT)/$(SLEW_CORNER)_$(SLEW_MODE).log | head -12
