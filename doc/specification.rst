@@ -706,6 +706,48 @@ about 1 mW. The buffers take about 35,000 um2, against 94,942 um2 of buffers and
 inverters in the release 1.1 tree, which moves the utilization from 54.3% to
 about 52%, less about 0.1 point for the extra hold buffers.
 
+Data-path slew
+~~~~~~~~~~~~~~
+
+Both modes limit the slew at every data pin to 0.50 ns at every corner:
+``set_max_transition -data_path 0.50`` on both clocks, and the same limit on
+the design, which also covers the reset inputs ahead of their synchronizers,
+since no clock times them. Sign-off's electrical check judges it.
+
+The limit comes from the setup tables of the scan flop ``sg13g2_sdfrbpq_1``,
+which holds nearly every register, and from the period. At the slow corner,
+with a leaf clock slew of about 0.08 ns, its setup time at D is 0.31 ns
+(rising data) and 0.32 ns (falling) for a sharp data edge, and 0.48 and
+0.49 ns at a data slew of 0.516 ns, the end of the tables' first step: it
+grows by about 0.34 ns for each nanosecond of slew. The next point of the
+tables is at 1.263 ns, so a slew above 0.52 ns is read by interpolation over
+a 0.75 ns step rather than between nearby measured points. The plain flop
+``sg13g2_dfrbpq_1`` grows faster, by 0.41 to 0.45 ns a nanosecond. At 0.50 ns
+a capturing flop loses at most 0.17 ns against a sharp edge, 2.4% of the
+7.147 ns period, and its setup time stays inside the tables' first step.
+
+The driving stage pays as well. The worst path of the release 1.2 layout,
+timed with the kit's Liberty revision 0.1.4, ends in an ``sg13g2_xor2_1``
+that drives 67 fF of wire to its register at a slew of 0.89 ns: a 0.80 ns
+stage and 0.54 ns of setup time, where a sharp edge would leave about
+0.31 ns of setup time. On that layout at the slow corner, 4,292
+data pins were above 0.50 ns and 793 above 0.75 ns (``make data-slew`` on
+sign-off's extraction). The limit makes the flow's repair buffer or upsize
+their drivers.
+
+Standard-cell library
+~~~~~~~~~~~~~~~~~~~~~
+
+The block is built and signed off with the standard-cell Liberty of the kit's
+own library folder (``libs.ref/sg13g2_stdcell/lib``), revision 0.1.4
+(November 2025), at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. Every stage of the flow reads it in place, and the
+sign-off configuration names it for all three corners. The standard-cell and
+technology LEFs are the flow platform's, and the SRAM views are the kit's.
+Revision 0.1.3 (June 2025), which the flow platform ships, has the same cells
+and pins, and its cells are about 3 to 4% faster; the timing of the final
+layouts with it is recorded as well (run record of release 1.3).
+
 Revision A1
 -----------
 
