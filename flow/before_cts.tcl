@@ -17,10 +17,3 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Macro clocks: [llength $::macro_clock_pins] pins taken off the tree"
-
-# Free the spare flops for the tree builder (kept from repair since placement)
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
-    $inst setDoNotTouch 0
-  }
-}

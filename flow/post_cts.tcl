@@ -9,13 +9,6 @@ source [file join $::env(FLOW_DIR) clock_split.tcl]
 source [file join $::env(FLOW_DIR) clock_gate_balance.tcl]
 source [file join $::env(FLOW_DIR) clock_balance.tcl]
 
-# Keep the spare flops from repair again, now that their clock pins are on the tree
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
-    $inst setDoNotTouch 1
-  }
-}
-
 # Time the ports again, now from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/vauxite_flow.sdc

@@ -174,9 +174,27 @@ foreach name $::env(SPARE_MIX) {
 set ties [expr {($tied + 7) / 8}]
 set tie_master [$db findMaster [lindex $::env(SPARE_TIE) 0]]
 set tie_pin [lindex $::env(SPARE_TIE) 1]
+# A spare flop stays free for the clock tree builder, so repair can upsize it in place (the 0.50 ns data-path
+# slew limit did so for one scan output). Leave room after each flop for the widest size of its cell, since the
+# group's next cell is placed FIRM and legalization can't move it away.
+proc spare_room {master} {
+  if {![$master isSequential] || ![regexp {^(.*)_[0-9]+$} [$master getName] -> stem]} {
+    return 0
+  }
+  set widest [$master getWidth]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {[regexp "^${stem}_\[0-9\]+\$" [$other getName]]} {
+        set widest [expr {max($widest, [$other getWidth])}]
+      }
+    }
+  }
+  return [expr {$widest - [$master getWidth]}]
+}
 set group_width [expr {$ties * [$tie_master getWidth] / double($micron)}]
 foreach name $::env(SPARE_MIX) {
-  set group_width [expr {$group_width + [[$db findMaster $name] getWidth] / double($micron)}]
+  set master [$db findMaster $name]
+  set group_width [expr {$group_width + ([$master getWidth] + [spare_room $master]) / double($micron)}]
 }
 
 # Place and tie each group
@@ -250,7 +268,7 @@ foreach site $sites {
     $inst setLocation [expr {round($position * $micron)}] [expr {round($y0 * $micron)}]
     $inst setPlacementStatus FIRM
     lappend insts $inst
-    set position [expr {$position + [$master getWidth] / double($micron)}]
+    set position [expr {$position + ([$master getWidth] + [spare_room $master]) / double($micron)}]
   }
 
   # Tie the inputs, eight to a tie cell
