@@ -129,6 +129,25 @@ Timing budgets
 The budgets count from the mean clock arrival at the block's registers. Every
 port is modelled with an sg13g2_buf_4 driver and a 20 fF load.
 
+Timing libraries and analysis
+-----------------------------
+
+The block was closed and signed off with the kit's standard-cell Liberty,
+revision 0.1.4 (``libs.ref/sg13g2_stdcell/lib`` in the kit), at
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, with the
+kit's SRAM views. The timing models and parasitics of the hand-off packages
+come from the same files. If your flow still reads revision 0.1.3, the copy
+that the flow platform ships, the final layouts keep positive slack with it
+too: LIB013_FIGURES (run record of release 1.3).
+
+Crosstalk delay and noise were not analysed, neither by the flow nor by
+sign-off. Both time the coupling capacitance of the extraction as if it were
+grounded. In the slow-corner extraction of the final A0 layout
+(COUPLING_RUN), coupling is COUPLING_PF pF of the COUPLING_TOTAL pF of signal
+wire capacitance (COUPLING_SHARE). Run your crosstalk analysis on the chip
+with the block's parasitics; the block's setup margin at the slow corner is
+given in the README of each release.
+
 Power
 -----
 
@@ -299,7 +318,8 @@ database. Both packages hold the files below. Run ``make handoff`` before
    * - ``vauxite_slow.lib``, ``vauxite_typ.lib``, ``vauxite_fast.lib``
      - timing models of the block (library ``vauxite_CORNER``, cell
        ``vauxite``) from the functional constraints with propagated clocks,
-       with ``VDD`` and ``VSS`` as supply pins
+       with ``VDD`` and ``VSS`` as supply pins, timed with the kit's
+       standard-cell Liberty revision 0.1.4 at that corner
      - ``flow/handoff_corner.tcl``, one run for each corner
    * - ``vauxite_spares.csv``
      - spare-cell map (see Spare cells)
@@ -322,7 +342,7 @@ Reading the package back
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-readback`` reads a package as the chip team would, in one
-OpenROAD session for each corner's Liberty file. Set ``HANDOFF_DIR`` to read
+OpenROAD session for each corner's Liberty file (the kit's revision 0.1.4). Set ``HANDOFF_DIR`` to read
 another package than ``build/handoff`` (for example
 ``HANDOFF_DIR=build/handoff/a1``). Each session reads the kit's technology
 LEF, standard-cell LEF and Liberty and SRAM views at that corner, and then
