@@ -1,4 +1,4 @@
-# Setup and hold repair on the routed block
+# Hold repair on the routed block, after the setup repair's buffer chains are taken out
 
 # Load the routed block at both corners
 define_corners {*}$::env(CORNERS)
@@ -14,9 +14,13 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
 
-# Time it on the extracted wires: at the slow corner spread as sign-off spreads them, for the setup repair;
-# at the fast corner as extracted, which with the hold margin below gave sign-off +0.077 ns in release 1.2,
-# where the spread wires (-12%) read the block 0.037 ns worse and asked for twice the hold cells
+# Time it on the extracted wires: at the slow corner spread as sign-off spreads them (+12%), so that the hold
+# repair keeps the setup slack that sign-off sees; at the fast corner as extracted, which with the hold margin
+# below gave sign-off +0.077 ns in release 1.2, where the spread wires (-12%) read the block 0.037 ns worse and
+# asked for twice the hold cells.
+# A setup repair here was tried on the release 1.2 layout with revision 0.1.4 and left out: it read +0.026 ns,
+# but sign-off read -0.354 ns (from -0.221 ns), since the nets that it changed were rerouted longer and were
+# estimated without wires (EST-0027) while it worked (run record of release 1.3).
 read_spef -corner slow $::env(RESULTS_DIR)/eco_before_slow.spef
 read_spef -corner fast $::env(RESULTS_DIR)/eco_before.spef
 report_worst_slack -max -digits 3
@@ -54,7 +58,7 @@ set connections_before [net_connections $block]
 
 # Take out chains of the setup repair's buffers: single-load buffers in a row, which the repair at global
 # routing left on the lanes' tap update paths (up to 17 sg13g2_buf_1 and 2 ns on one path of release 1.2).
-# A chain of ECO_CHAIN_MIN or more goes; the setup repair below buffers the net again where it needs it.
+# A chain of ECO_CHAIN_MIN or more goes; the nets that it joins are routed again.
 # This comes before the incremental global route, which would try to join the old routes of the two nets.
 proc single_load_buffer {net} {
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
@@ -166,8 +170,6 @@ puts "ECO: [llength $held] nets over the fanout limit only through antenna diode
 # 0.6255 ns at two SRAM data pins (limit 0.5952) where this session's nominal extraction read less.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 
-# Setup at the slow corner with a margin for the metal fill and for sign-off's own extraction
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 report_worst_slack -max -digits 3
 foreach net $held {
   $net setDoNotTouch 0

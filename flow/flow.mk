@@ -68,13 +68,12 @@ finish: route
 	$(ORFS) finish
 	$(DATES) record $(FLOW_WORK) finish
 
-# Hold repair on the routed block, as a flow variant of its own
+# Chain removal and hold repair on the routed block, as a flow variant of its own
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/vauxite/base
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/vauxite/eco
 
-# Delay cell, hold margin (ns), slew and capacitance margin (%), setup margin (ns) and shortest buffer chain
-# taken out, of the ECO
-ECO_SETTINGS = ECO_HOLD_CELL=sg13g2_dlygate4sd1_1 ECO_HOLD_MARGIN=0.1 ECO_SLEW_MARGIN=15 ECO_SETUP_MARGIN=0.10 ECO_CHAIN_MIN=4
+# Delay cell, hold margin (ns), slew and capacitance margin (%) and shortest buffer chain taken out, of the ECO
+ECO_SETTINGS = ECO_HOLD_CELL=sg13g2_dlygate4sd1_1 ECO_HOLD_MARGIN=0.1 ECO_SLEW_MARGIN=15 ECO_CHAIN_MIN=4
 
 eco: finish
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
