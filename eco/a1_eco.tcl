@@ -177,6 +177,7 @@ puts "A1: [llength $spares] free spare cells"
 # An a21oi or nor2 whose other inputs stay tied low serves as an inverter where no inv_1 is near.
 set choices [dict create \
   inv   {{sg13g2_inv_1 A Y 0} {sg13g2_a21oi_1 B1 Y 15} {sg13g2_nor2_1 A Y 15}} \
+  relay {{sg13g2_inv_1 A Y 0}} \
   nand2 {{sg13g2_nand2_1 {A B} Y 0}} \
   nor2  {{sg13g2_nor2_1 {A B} Y 0}} \
   xor2  {{sg13g2_xor2_1 {A B} X 0}} \
@@ -274,36 +275,10 @@ source $::env(FLOW_DIR)/fastroute.tcl
 source $::env(FLOW_DIR)/global_route_pre.tcl
 global_route -start_incremental
 
-# Change 1: compare reliability with the threshold, LSB first.
-# below(k+1) = differ(k) ? threshold(k) : below(k), so below6 is reliability < threshold.
-set below low
-for {set bit 0} {$bit < 6} {incr bit} {
-  build differ$bit xor2 [list reliability$bit threshold$bit] {}
-  build below[expr {$bit + 1}] mux2 [list $below threshold$bit differ$bit] [list reliability$bit threshold$bit]
-  set below below[expr {$bit + 1}]
-}
-build keep_low inv [list below6] [list fed_back0 fed_back1 fed_back2 fed_back4]
-build keep_high inv [list below6] [list fed_back3 fed_back5 fed_back6 fed_back7]
-
-# Gate the mean into the hold stage.
-# Where no nand2 is left near a hold flop, a nor2 on the inverted mean does the same.
-for {set bit 0} {$bit < 8} {incr bit} {
-  set keep [expr {$bit in {0 1 2 4} ? "keep_low" : "keep_high"}]
-  set near [nearest nand2 [list fed_back$bit]]
-  if {$near ne {} && [lindex $near end] < 80.0} {
-    build gate_n$bit nand2 [list $keep mean$bit] [list fed_back$bit]
-    build fed_back_next$bit inv [list gate_n$bit] [list fed_back$bit]
-  } else {
-    build mean_n$bit inv [list mean$bit] [list fed_back$bit]
-    build fed_back_next$bit nor2 [list below6 mean_n$bit] [list fed_back$bit]
-  }
-  rewire [lindex $fed_back $bit] D fed_back_next$bit
-}
-
-# Change 2: OR the saturation pulses in a tree that joins the nearest two terms first.
-# A term is a net and whether it reads 1 on a pulse. A connection longer than the relay span passes
-# spare inverters on its way, because long runs into a gate broke the antenna rule and a metal-only
-# change has no diode to add.
+# A connection longer than the relay span passes spare inverters on its way, one at each waypoint, so that the
+# old cells and the spares drive no more than a span of wire each (the 0.50 ns data-path slew limit of release
+# 1.3 broke on the taps of the threshold copies, 560 um from the mapper's registers). A relay is always an inv_1:
+# an a21oi or nor2 standing in for one drove 150 um of wire at up to 0.81 ns of slew.
 set relay_span $::env(A1_RELAY_SPAN)
 set relay_count 0
 
@@ -321,7 +296,7 @@ proc relay {name high target} {
   for {set hop 1} {$hop <= $hops} {incr hop} {
     set fraction [expr {double($hop) / ($hops + 1)}]
     dict set point waypoint$relay_count [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
-    build relay$relay_count inv [list $name] [list waypoint$relay_count]
+    build relay$relay_count relay [list $name] [list waypoint$relay_count]
     set name relay$relay_count
     set high [expr {!$high}]
     incr relay_count
@@ -329,6 +304,51 @@ proc relay {name high target} {
   return [list $name $high]
 }
 
+# A relayed copy of a net with its own sense: one more inverter at the end where the relays turned it over
+proc relay_same {name target} {
+  global relay_count
+  lassign [relay $name 1 $target] name high
+  if {!$high} {
+    build relay$relay_count relay [list $name] [list $name]
+    set name relay$relay_count
+    incr relay_count
+  }
+  return $name
+}
+
+# Change 1: compare reliability with the threshold, LSB first.
+# below(k+1) = differ(k) ? threshold(k) : below(k), so below6 is reliability < threshold.
+# The comparison sits beside the mapper's reliability register, near the hold stage that it gates; the
+# threshold copy's bit comes to it through relays.
+set below low
+for {set bit 0} {$bit < 6} {incr bit} {
+  set threshold [relay_same threshold$bit reliability$bit]
+  build differ$bit xor2 [list reliability$bit $threshold] [list reliability$bit]
+  build below[expr {$bit + 1}] mux2 [list $below $threshold differ$bit] [list reliability$bit]
+  set below below[expr {$bit + 1}]
+}
+build keep_low inv [list [relay_same below6 fed_back0]] [list fed_back0 fed_back1 fed_back2 fed_back4]
+build keep_high inv [list [relay_same below6 fed_back3]] [list fed_back3 fed_back5 fed_back6 fed_back7]
+
+# Gate the mean into the hold stage.
+# Where no nand2 is left near a hold flop, a nor2 on the inverted mean does the same.
+for {set bit 0} {$bit < 8} {incr bit} {
+  set keep [expr {$bit in {0 1 2 4} ? "keep_low" : "keep_high"}]
+  set near [nearest nand2 [list fed_back$bit]]
+  if {$near ne {} && [lindex $near end] < 80.0} {
+    build gate_n$bit nand2 [list $keep mean$bit] [list fed_back$bit]
+    build fed_back_next$bit inv [list gate_n$bit] [list fed_back$bit]
+  } else {
+    build mean_n$bit inv [list mean$bit] [list fed_back$bit]
+    build fed_back_next$bit nor2 [list [relay_same below6 fed_back$bit] mean_n$bit] [list fed_back$bit]
+  }
+  rewire [lindex $fed_back $bit] D fed_back_next$bit
+}
+
+# Change 2: OR the saturation pulses in a tree that joins the nearest two terms first.
+# A term is a net and whether it reads 1 on a pulse. A connection longer than the relay span passes
+# spare inverters on its way, because long runs into a gate broke the antenna rule and a metal-only
+# change has no diode to add.
 set terms {}
 foreach pulse $pulses {
   lappend terms [list $pulse 1]

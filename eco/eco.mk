@@ -84,8 +84,9 @@ $(A1_RESULTS)/1_2_yosys.v: $(A1_BUILD)/design.json $(FLOW_WORK)/constraints.stam
 a1-eco: eco $(A1_RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory $(A1_RESULTS)/6_final.gds
 
-# Longest wire from a spare cell into a gate of the change, in um
-A1_RELAY_SPAN = 200
+# Longest wire from a spare cell or an A0 register into a gate of the change, in um: at 200 um, two spare gates
+# and the threshold copies broke the 0.50 ns data-path slew limit (0.52 to 0.72 ns)
+A1_RELAY_SPAN = 150
 
 # A0's fill rules without TopMetal1, whose fill A1 keeps. A1 protects A0's nets and, by the same rule, the nets
 # that its own timing before fill selects, among them those of the change.
