@@ -60,3 +60,10 @@ release-1.2 A0,2026-12-25,aa8d71e clean checkout,make signoff SIGNOFF_FLAGS=--re
 release-1.2 A1,2026-12-25,aa8d71e clean checkout,same make signoff,0.0108,0.000,0.079,0,0,925498,"SIGNOFF PASS vauxite_a1 with 30 checks incl. frozen; clock 13.37 mW, total 59.42 mW; density PASS (Metal2 35.37%); read-back of both packages PASS; make checks PASS with bad inputs; whole run 2 h 40 min, exit 0"
 release-a0-1.2,2026-12-25,aa8d71e clean checkout build,signoff run --release of A0 (-j 4),0.0108,0.000,0.077,0,0,925498,SIGNOFF PASS vauxite with 30 checks; record 17 of 17
 release-a1-1.2,2026-12-25,aa8d71e clean checkout build,signoff run --release of A1 (-j 4),0.0108,0.000,0.079,0,0,925498,SIGNOFF PASS vauxite_a1 with 31 checks; record 17 of 17
+lib014-rel12,2026-12-25,release-1.2 build (aa8d71e) with ca4e1c3's configuration and corners on Liberty 0.1.4,signoff run --only timing power (-j 4),-0.2209,-3.750,0.066,0,,925498,"release 1.2 layout timed with the kit's Liberty 0.1.4: 121 endpoints miss (96 feed-forward taps, 23 feedback taps, 2 products); A1 of the same build -0.2208; power 60.40 mW, clock 13.60 mW (runs/liberty_1_3.rst)"
+lib014-base,2026-12-25,bf9ebe3 (Liberty 0.1.4 only),make eco (8 threads) and signoff run --only timing power placement,-0.242,-15.490,0.071,0,,939351,"175 endpoints miss, all feedback lane 7 taps; utilization 52.5%; power 60.32 mW (runs/liberty_1_3.rst)"
+eco-trial,2026-12-25,release-1.2 layout through an ECO with chain removal and setup repair (between 36a2583 and 81859f5),ECO (4 threads) and signoff run --only timing,-0.3541,-2.412,,,,,"chain removal: feedback tap class 23 endpoints at -0.160 to 2 at -0.031; the setup repair made the product paths worse (-0.221 to -0.354) and was left out"
+fix-1,2026-12-25,ca5b87b with the ECO of 81859f5,make eco (8 threads) and signoff run --only timing power placement,0.0376,0.000,0.063,0,,955135,"slew limit 0.50 ns, spare room, chain removal (14 chains, 139 buffers); worst data slew 0.491 ns; utilization 53.1%; power 60.90 mW, clock 13.01 mW; A1 of b1c5629 on this build: setup +0.0377, electrical PASS"
+release-1.3-first A0,2026-12-25,81859f5 clean checkout,make signoff SIGNOFF_FLAGS=--record (8 threads),0.0376,0.000,0.063,0,0,955135,"SIGNOFF PASS vauxite with 29 checks; grounded-fill bound +0.0226 ns; with Liberty 0.1.3 +0.329 ns; coupling 132.7 of 398.9 pF"
+release-1.3-first A1,2026-12-25,81859f5 clean checkout,same make signoff (stopped after A1's sign-off),,,,,,,"SIGNOFF FAIL vauxite_a1: electrical, 31 pins over the 0.50 ns data-path slew limit (worst 0.725 ns at the threshold copies' taps); A1's relays changed in b1c5629 and the run was stopped"
+ci-trial-81859f5,2026-12-25,81859f5 clean clone,bash .ci/run with an empty HOME,,,,,,,8 passed 0 failed

@@ -13,6 +13,53 @@ metal-only as revision A1, which adds two changes through the spare cells.
 
 ![layout](runs/vauxite_layout.png)
 
+## Release 1.3, in progress
+
+Release 1.3 closes both revisions with the kit's standard-cell Liberty,
+revision 0.1.4, in place of the flow platform's 0.1.3. Timed with 0.1.4, the
+release 1.2 layout misses setup by 0.221 ns at the slow corner (run
+lib014-rel12, runs/liberty_1_3.rst). The rest of this page is still the
+release 1.2 page, whose figures were all timed with revision 0.1.3.
+
+What has changed so far:
+
+- The flow and sign-off read the kit's standard-cell Liberty, revision
+  0.1.4, in place of the flow platform's 0.1.3, for all three corners
+  (`flow/config.mk`, the `[[corner]]` entries of
+  `signoff/vauxite_common.toml`). The LEFs stay the platform's. The
+  specification (Clocking, Standard-cell library), the integration notes
+  (Timing libraries and analysis, Hand-off views) and this page name the
+  revision.
+- Both modes limit the data-path slew to 0.50 ns
+  (`set_max_transition -data_path` in `constraints/vauxite_common.sdc`),
+  derived in the specification (Clocking, Data-path slew) from the scan
+  flop's setup tables and the period. Sign-off's electrical check judges it.
+- The routed-block ECO takes out chains of four or more single-load repair
+  buffers before its hold repair and routes again every net whose
+  connections it changed (`flow/eco_repair.tcl`, `ECO_CHAIN_MIN`). It also
+  times the slow corner on the extraction spread by 1.12, as sign-off
+  spreads it.
+- Each spare group leaves room after its flop for the widest size of the
+  flop's cell (`flow/spares.tcl`), since repair may upsize a spare flop in
+  its group.
+- New reports: `make data-slew` (data-path slew survey of a layout),
+  `scripts/path_classes.tcl` (setup misses by class, with the repair
+  buffers, slowest stage and end slew of each path) and
+  `scripts/spef_coupling.py` (coupling share of an extraction).
+  `make fill-timing STDCELL_LIB_DIR=...` times a layout with another
+  Liberty folder, such as the platform's 0.1.3.
+
+The first clean-checkout `make signoff` of release 1.3 (commit 81859f5,
+run release-1.3-first) gave `SIGNOFF PASS vauxite: 29 passed` for A0, with
+setup slack +0.0376 ns and hold slack +0.0632 ns, utilization 53.1% and
+60.9 mW. A1 failed sign-off's electrical check: 31 pins of its spare-cell
+change were over the new slew limit (worst 0.725 ns, at the taps of the
+threshold copies). Commit b1c5629 changes A1's relays (inv_1 only, every
+150 um, also on the comparison's inputs); on the working build of the same
+A0, A1 then passed the electrical and slack checks (setup +0.0377 ns). The
+second clean-checkout run, at commit b1c5629, was started and has not
+finished at this commit.
+
 ## Targets and results
 
 Every figure below comes from one `make signoff SIGNOFF_FLAGS=--record` on a
