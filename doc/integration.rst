@@ -137,20 +137,22 @@ revision 0.1.4 (``libs.ref/sg13g2_stdcell/lib`` in the kit), at
 ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, with the
 kit's SRAM views. The timing models and parasitics of the hand-off packages
 come from the same files. If your flow still reads revision 0.1.3, the copy
-that the flow platform ships: on the final A0 layout of the first release
-1.3 run, as extracted, revision 0.1.3 gives setup slack of +0.329 ns (func) and +2.799 ns (shift)
-at the slow corner, and hold slack of +0.256 ns at the slow and +0.073 ns
-at the fast corner, in both modes (``make fill-timing`` with
-``STDCELL_LIB_DIR`` set to the platform's folder; run record of release
-1.3).
+that the flow platform ships, the final layouts of release 1.3 keep
+positive slack with it too. As extracted, revision 0.1.3 gives setup slack
+of +0.329 ns (func) and +2.799 ns (shift) in A0 and +0.329 and +2.656 ns in
+A1 at the slow corner, and hold slack of at least +0.256 ns at the slow and
++0.073 ns at the fast corner in both revisions and modes (``make
+fill-timing`` with ``STDCELL_LIB_DIR`` set to the platform's folder, run
+release-1.3; runs/fill_timing_1_3).
 
 Crosstalk delay and noise were not analysed, neither by the flow nor by
 sign-off. Both time the coupling capacitance of the extraction as if it were
 grounded. In sign-off's slow-corner extraction of the final A0 layout
-(first release 1.3 run), coupling is 132.7 pF of the 398.9 pF of signal
-wire capacitance (33.3%), as ``scripts/spef_coupling.py`` counts it. Run
-your crosstalk analysis on the chip with the block's parasitics; the block's setup margin at the slow corner is
-given in the README of each release.
+(run release-1.3), coupling is 132.7 pF of the 398.9 pF of signal wire
+capacitance (33.3%), as ``scripts/spef_coupling.py`` counts it; in A1's,
+134.3 pF of 402.6 pF (33.4%). Run your crosstalk analysis on the chip with
+the block's parasitics; the block's setup margin at the slow corner is given
+in the README of each release.
 
 Power
 -----

@@ -47,9 +47,12 @@ Runs
      - the flow of commit ca5b87b with the ECO of 81859f5 (data-path slew
        limit, spare-group room, chain removal), from synthesis through the
        fill, 8 threads; the working build that the release run repeats
-   * - release-1.3
+   * - release-1.3-first
      - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
-       81859f5 (runs/signoff_release_1_3.rst)
+       81859f5; A0 signed off, A1 failed the electrical check (below), and
+       the run was stopped after A1's sign-off
+   * - release-1.3
+     - the same at commit b1c5629 (runs/signoff_release_1_3.rst)
 
 The misses with revision 0.1.4
 ------------------------------
@@ -151,6 +154,57 @@ Path table
        of area), against 1,442 buffers in 190 nets in release 1.2.
      - worst data slew 0.491 ns (an SRAM data pin), no pin above 0.50 ns at
        the slow corner in func mode
+
+Revision A1 and the slew limit
+------------------------------
+
+A1 adds its two changes through spare cells only, so it can't add a buffer.
+In the first clean-checkout run (release-1.3-first, commit 81859f5) A1's
+sign-off failed the electrical check:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 87 s
+           fail slew/func/slow_1p08V_125C: 31 pins over; worst spare_097_9/B 0.7253 ns (at most 0.5), spare_097_7/A1 0.7253 ns (at most 0.5)
+   SIGNOFF FAIL vauxite_a1 (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+
+The comparison of change 1 sat midway between the core's threshold copies
+(y about 1,170 um) and the mapper's reliability register (y about 610 um),
+so each copy's ``sg13g2_sdfrbpq_1`` drove about 330 um of new wire (0.72 ns
+at its taps); ``below6`` spread from one ``sg13g2_mux2_1`` to five gates of
+the hold stage (0.70 ns); two gates of change 2's OR tree drove a relay span
+of 200 um (0.52 ns). Three changes to ``eco/a1_eco.tcl`` and
+``eco/eco.mk``, each tried on the working build fix-1 with ``signoff run
+signoff/vauxite_a1.toml --only timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - pins over 0.50 ns, worst
+     - setup
+   * - release-1.3-first
+     - relays of single spare inverters every 200 um, change 2 only
+     - 31, 0.725 ns
+     - +0.0376 ns
+   * - pairs at 150 um
+     - the comparison beside the reliability register, and each threshold
+       bit and ``below6`` through pairs of inverters every 150 um; an
+       ``sg13g2_a21oi_1`` or ``sg13g2_nor2_1`` may stand in for an inverter
+     - 16, 0.897 ns (stand-ins driving a span)
+     - -0.718 ns at the saturation flag's input
+   * - single relays at 180 um
+     - single relays with the sense restored by one more inverter where it
+       turned over; stand-ins only beyond 60 um from a free inverter
+     - 12, 0.814 ns (stand-ins)
+     - passed
+   * - inv_1 only at 150 um (b1c5629)
+     - as above, every relay an ``sg13g2_inv_1``, every 150 um
+     - 0
+     - +0.0377 ns (A1's worst path is A0's)
+
+The last uses 103 spare cells from 45 groups, 56 of them inverters.
 
 What was tried and left out
 ---------------------------

@@ -56,9 +56,13 @@ setup slack +0.0376 ns and hold slack +0.0632 ns, utilization 53.1% and
 change were over the new slew limit (worst 0.725 ns, at the taps of the
 threshold copies). Commit b1c5629 changes A1's relays (inv_1 only, every
 150 um, also on the comparison's inputs); on the working build of the same
-A0, A1 then passed the electrical and slack checks (setup +0.0377 ns). The
-second clean-checkout run, at commit b1c5629, was started and has not
-finished at this commit.
+A0, A1 then passed the electrical and slack checks (setup +0.0377 ns). In
+the second clean-checkout run, at commit b1c5629 (run release-1.3), A0 gave
+`SIGNOFF PASS vauxite: 29 passed` with the same figures and `signoff run
+--release` of A0 gave `SIGNOFF PASS vauxite: 30 passed`; A1's sign-off had
+passed its electrical, slack, frozen and power checks and was still running
+at this commit. With revision 0.1.3, the release-1.3 layouts keep +0.329 ns
+of setup in func mode at the slow corner (runs/fill_timing_1_3).
 
 ## Targets and results
 
