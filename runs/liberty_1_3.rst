@@ -49,8 +49,8 @@ Runs
        fill, 8 threads; the working build that the release run repeats
    * - release-1.3-first
      - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
-       81859f5; A0 signed off, A1 failed the electrical check (below), and
-       the run was stopped after A1's sign-off
+       81859f5; A0 signed off, A1 failed the electrical check (below); the
+       read-back and ``make checks`` passed, and the run exited with 2
    * - release-1.3
      - the same at commit b1c5629 (runs/signoff_release_1_3.rst)
 

@@ -13,15 +13,105 @@ metal-only as revision A1, which adds two changes through the spare cells.
 
 ![layout](runs/vauxite_layout.png)
 
-## Release 1.3, in progress
+## Targets and results
 
-Release 1.3 closes both revisions with the kit's standard-cell Liberty,
-revision 0.1.4, in place of the flow platform's 0.1.3. Timed with 0.1.4, the
-release 1.2 layout misses setup by 0.221 ns at the slow corner (run
-lib014-rel12, runs/liberty_1_3.rst). The rest of this page is still the
-release 1.2 page, whose figures were all timed with revision 0.1.3.
+Every figure below comes from one `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of commit b1c5629 with an empty build folder (run
+`release-1.3`, runs/signoff_release_1_3.rst), unless the last column names
+another run. The run rebuilt both revisions from synthesis to GDS with the
+metal fill, and wrote runs/signoff.csv. Timing, power and slew use the kit's
+standard-cell Liberty, revision 0.1.4, at `slow_1p08V_125C`,
+`typ_1p20V_25C` and `fast_1p32V_m40C`.
 
-What has changed so far:
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, slow corner, 5% OCV | 7.147 ns, setup uncertainty 0.21 ns | setup slack +0.0376 ns in A0, +0.0377 ns in A1, worst over corners and modes (func mode at the slow corner); shift mode +2.770 ns in A0, +2.556 ns in A1 | release-1.3 |
+| hold, slow and fast corners | 50 ps uncertainty | +0.0632 ns in A0, +0.0632 ns in A1, at the fast corner; at least +0.244 ns (A0) and +0.244 ns (A1) at the slow corner | release-1.3 |
+| data-path slew, every corner and mode | at most 0.50 ns (specification, Clocking, Data-path slew) | sign-off's electrical check passed in both revisions; worst 0.491 ns in A0 and 0.491 ns in A1 at the slow corner in func mode | release-1.3; `make data-slew` on the release build |
+| fill and timing | not extracted by sign-off | with every fill shape taken as a grounded wire (an upper bound of the fill's effect): setup at the slow corner +0.0226 ns in A0 and +0.0230 ns in A1 in func mode (+2.37 and +2.23 ns in shift); hold at least +0.2440 ns at the slow corner and +0.0632 ns at the fast corner in A0 (A1: +0.2440 and +0.0632 ns) | `make fill-timing` of A0 and A1 on the release-1.3 build (runs/fill_timing_1_3) |
+| Liberty 0.1.3 | a chip team still on the platform's revision sees no miss | setup at the slow corner +0.3290 ns (func) and +2.80 ns (shift) in A0, +0.3292 and +2.66 ns in A1; hold at least +0.2559 ns (slow) and +0.0729 ns (fast) in A0, +0.2559 and +0.0729 ns in A1; as extracted, both modes | `make fill-timing STDCELL_LIB_DIR=$FLOW_HOME/platforms/ihp-sg13g2/lib` of A0 and A1 on the release-1.3 build (runs/fill_timing_1_3) |
+| crosstalk | | not analysed: coupling is 132.7 pF of the 398.9 pF of signal wire capacitance (33.3%) in sign-off's slow-corner extraction of A0 | `scripts/spef_coupling.py` on release-1.3 |
+| throughput | one symbol per 13 cycles | 13,000 cycles per 1,000 symbols, both revisions | release-1.3, bench `workload` |
+| latency, equalizer output to decoded bits | at most 297 symbols, equal in both revisions | 290 symbols in A0 and A1 | release-1.3, bench `workload` and `make checks` (latency-equal) |
+| decoded bits | correct after lock | 0 wrong bits in 262,893 decoded outputs of the workload (full field, multipath, 25 dB), in A0 and A1 | release-1.3, bench `workload` |
+| size | about 31,000 cells | 42,722 logic cells at 64 feedback taps (corrected plan: about 43,000); 88,453 cells written by synthesis, single buffers included | release-1.3 (size); runs/first_synthesis.rst |
+| outline | about 1.6:1, 53%; die at most 2,700,000 um2 | 2025.60 x 1266.30 um core, 1.600:1, 53.1%; die 2,636,944 um2 | release-1.3, `make checks` (targets) |
+| clock trees | balanced within 150 ps at the slow corner | clk 1.956 ns, axi_clk 1.990 ns, 35 ps apart | release-1.3, `make checks` (targets) |
+| spare cells | 2 to 3% of cell area, a group within 80 um of every flop | 156 groups, 2.73%, farthest flop 77.9 um | release-1.3, `make checks` (targets) |
+| scan | full scan and clock gating | 7 chains on clk, 1 on axi_clk, all shift clean, equal to the flow's chain report | release-1.3, `make checks` (scan-shift) |
+| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passed | release-1.3 |
+| static IR drop | 3% per rail | 0.09% (1.07 mV) in A0 at 60.9 mW, 0.09% in A1 | release-1.3 |
+| DRC, LVS | clean | 0 DRC violations with the extra rules, LVS match, both revisions, with fill | release-1.3 |
+| Metal1 density | kit: global 35 to 60% (M1.j, M1.k), every 800 um window 25 to 75% (M1Fil.h, M1Fil.k) | A0 35.88%, A1 35.84% | release-1.3, fill stage (the kit's density deck) |
+| Metal2 density | as Metal1 (M2.j, M2.k, M2Fil.h, M2Fil.k) | A0 35.14%, A1 35.06% | release-1.3, fill stage |
+| Metal3 density | as Metal1 (M3.j, M3.k, M3Fil.h, M3Fil.k) | A0 37.64%, A1 37.57% | release-1.3, fill stage |
+| Metal4 density | as Metal1 (M4.j, M4.k, M4Fil.h, M4Fil.k) | A0 36.89%, A1 36.78% | release-1.3, fill stage |
+| Metal5 density | as Metal1 (M5.j, M5.k, M5Fil.h, M5Fil.k) | A0 48.47%, A1 48.29% | release-1.3, fill stage |
+| TopMetal1 density | kit: global 25 to 70% (TM1.c, TM1.d) | A0 41.27%, A1 41.27% | release-1.3, fill stage |
+| A1: metal-only | no cell added, moved or resized; GDS differs only on metal, via and fill | 103 spare cells from 45 groups rewired, 56 of them inverters that relay the long connections, frozen check passed (9 of 9), equivalent to the patched RTL; 14 metal, via and fill layers differ, no base layer | release-1.3 (frozen, equiv, `make checks` layer-compare); runs/a1_eco.rst |
+
+Every 800 um window rule on the block's layers passes in both revisions (the
+kit's deck lists none). The kit's density rules on TopMetal2, Activ and
+GatPoly belong to the chip, which fills those layers; the block's GDS breaks
+TM2.c (no TopMetal2 fill) and AFil.g, as in release 1.2. The sign-off
+configuration leaves `[decks] density` off for that reason; the fill stage
+judges the block's own layers instead (integration notes, section Metal fill
+and density).
+
+### Clock tree and power
+
+The clock tree is built to the plan of release 1.2 (specification, Clocking,
+Clock tree), unchanged.
+
+| figure | target | release 1.3 | run |
+|---|---|---|---|
+| clock power, typical corner, workload | at most 20 mW | A0 13.01 mW, A1 13.02 mW | release-1.3, sign-off power |
+| total power | at most 67 mW | A0 60.90 mW, A1 60.92 mW | release-1.3, sign-off power |
+| `clk` insertion delay, slow corner | | 2.013 ns | release-1.3, sign-off clocks |
+| `axi_clk` insertion delay, slow corner | | 2.008 ns | release-1.3, sign-off clocks |
+| skew within `clk`, slow corner | at most 0.45 ns | 0.385 ns | release-1.3, `make checks` (targets) |
+| skew within `axi_clk`, slow corner | at most 0.05 ns | 0.022 ns | release-1.3, `make checks` (targets) |
+| worst clock-path slew, every tree pin, both corners and modes | at most 0.30 ns | 0.163 ns (`clk`, a clock gate's clock pin, slow corner, both modes); `axi_clk` 0.100 ns; at most 0.105 ns at the fast corner | release-1.3, `make checks` (clock-slew) |
+
+### Before and after
+
+Release 1.2 as signed off (Liberty 0.1.3, run release-1.2), the same layout
+timed with the kit's Liberty 0.1.4 (sign-off's timing and power checks, run
+lib014-rel12), and release 1.3 (run release-1.3). Figures are A0's; the
+release 1.2 layout's A1 read -0.2208 ns setup and +0.0665 ns hold with
+0.1.4 (lib014-rel12). Slack is sign-off's worst at each corner and mode, in
+ns.
+
+| figure | release 1.2, Liberty 0.1.3 | release 1.2, Liberty 0.1.4 | release 1.3, Liberty 0.1.4 |
+|---|---|---|---|
+| setup, slow, func | +0.0108 | -0.2209 (121 endpoints, -3.75 ns in all) | +0.0376 |
+| setup, slow, shift | +2.854 | +2.808 | +2.770 |
+| setup, typical, func / shift | +2.663 / +4.470 | +2.488 / +4.441 | +2.613 / +4.408 |
+| setup, fast, func / shift | +3.399 / +5.391 | +3.376 / +5.367 | +3.339 / +5.353 |
+| hold, slow, func / shift | +0.291 / +0.291 | +0.256 / +0.257 | +0.244 / +0.244 |
+| hold, typical, func / shift | +0.163 / +0.163 | +0.148 / +0.148 | +0.142 / +0.142 |
+| hold, fast, func / shift | +0.077 / +0.077 | +0.066 / +0.066 | +0.0632 / +0.0632 |
+| total power, mW | 59.40 | 60.40 | 60.90 |
+| clock power, mW | 13.36 | 13.60 | 13.01 |
+| cell area, um2 | 925,498 | 925,498 (same layout) | 955,135 |
+| utilization | 51.9% | 51.9% | 53.1% |
+| cells placed | 54,913 | 54,913 | 57,131 |
+| worst data-path slew, slow, func | 1.748 ns | 1.755 ns | 0.491 ns |
+| data pins above 0.50 ns, slow, func | 3,869 | 4,292 | 0 |
+
+The worst data-path slew comes from `make data-slew` with each run's
+sign-off extraction at the slow corner (release 1.2's with 0.1.3, lib014-rel12's
+with 0.1.4). The paths, their classes and the fixes are in
+runs/liberty_1_3.rst.
+
+## Release 1.3
+
+This is release 1.3 of Vauxite-TEQ, revisions A0 and A1. It closes both
+revisions with the kit's standard-cell Liberty, revision 0.1.4 (November
+2025), in place of the flow platform's revision 0.1.3 (June 2025); the RTL,
+the testbench and the clock tree plan are those of release 1.2.
+
+What changed from release 1.2:
 
 - The flow and sign-off read the kit's standard-cell Liberty, revision
   0.1.4, in place of the flow platform's 0.1.3, for all three corners
@@ -48,176 +138,73 @@ What has changed so far:
   `scripts/spef_coupling.py` (coupling share of an extraction).
   `make fill-timing STDCELL_LIB_DIR=...` times a layout with another
   Liberty folder, such as the platform's 0.1.3.
+- Revision A1's change relays every connection longer than 150 um through
+  spare `sg13g2_inv_1` cells, its comparison included, so that it meets the
+  new slew limit without adding a cell (`eco/a1_eco.tcl`,
+  `A1_RELAY_SPAN` in `eco/eco.mk`; runs/liberty_1_3.rst).
 
-The first clean-checkout `make signoff` of release 1.3 (commit 81859f5,
-run release-1.3-first) gave `SIGNOFF PASS vauxite: 29 passed` for A0, with
-setup slack +0.0376 ns and hold slack +0.0632 ns, utilization 53.1% and
-60.9 mW. A1 failed sign-off's electrical check: 31 pins of its spare-cell
-change were over the new slew limit (worst 0.725 ns, at the taps of the
-threshold copies). Commit b1c5629 changes A1's relays (inv_1 only, every
-150 um, also on the comparison's inputs); on the working build of the same
-A0, A1 then passed the electrical and slack checks (setup +0.0377 ns). In
-the second clean-checkout run, at commit b1c5629 (run release-1.3), A0 gave
-`SIGNOFF PASS vauxite: 29 passed` with the same figures and `signoff run
---release` of A0 gave `SIGNOFF PASS vauxite: 30 passed`; A1's sign-off had
-passed its electrical, slack, frozen and power checks and was still running
-at this commit. With revision 0.1.3, the release-1.3 layouts keep +0.329 ns
-of setup in func mode at the slow corner (runs/fill_timing_1_3).
+It was built and signed off from a clean checkout of commit b1c5629 with an
+empty build folder (run release-1.3, runs/signoff_release_1_3.rst). In that one `make signoff` (8,362 s, exit 0), both configurations printed
+SIGNOFF PASS (`vauxite`, 29 checks, and `vauxite_a1`, 30 checks with frozen,
+each with its record written), both fill stages passed the kit's density
+rules on the block's layers, the read-back of both hand-off packages passed,
+and `make checks` passed with its bad-input tests. On the same build,
+`signoff run --release` printed `SIGNOFF PASS vauxite: 30 passed` (run
+release-a0-1.3); A1's release run (release-a1-1.3) had not finished at this
+commit.
+`signoff/pending` is empty. The commits after b1c5629 change only the
+records and documents, which no build step reads.
 
-## Targets and results
+An earlier run of the same kind at commit 81859f5 (run release-1.3-first)
+signed off A0 with the same A0 figures, and failed A1 on 31 pins over the
+new slew limit; its read-back and `make checks` passed, and it exited with 2.
+Commit b1c5629 changed A1's relays (runs/signoff_release_1_3.rst).
 
-Every figure below comes from one `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit aa8d71e with an empty build folder (run
-`release-1.2`, runs/signoff_release_1_2.rst), unless the last column names
-another run. The run rebuilt both revisions from synthesis to GDS with the
-metal fill, and wrote runs/signoff.csv.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, slow corner, 5% OCV | 7.147 ns, setup uncertainty 0.21 ns | setup slack +0.011 ns in A0, +0.011 ns in A1, worst over corners and modes | release-1.2 |
-| fill and timing | not extracted by sign-off | with every fill shape taken as a grounded wire (an upper bound of the fill's effect): setup at the slow corner +0.002 ns in A0 and +0.002 ns in A1 in func mode (+2.52 and +2.50 ns in shift); hold at least +0.294 ns at the slow corner and +0.086 ns at the fast corner in A0 (A1: at least +0.295 ns at the slow corner and +0.087 ns at the fast corner) | `make fill-timing` of A0 and A1 on the release-1.2 build (runs/fill_timing_1_2) |
-| hold, both corners | 50 ps uncertainty | +0.077 ns in A0, +0.079 ns in A1, at the fast corner | release-1.2 |
-| throughput | one symbol per 13 cycles | 13,000 cycles per 1,000 symbols, both revisions | release-1.2, bench `workload` |
-| latency, equalizer output to decoded bits | at most 297 symbols, equal in both revisions | 290 symbols in A0 and A1 | release-1.2, bench `workload` and `make checks` (latency-equal) |
-| decoded bits | correct after lock | 0 wrong bits in 262,893 decoded outputs of the workload (full field, multipath, 25 dB), in A0 and A1 | release-1.2, bench `workload` |
-| size | about 31,000 cells | 43,004 logic cells at 64 feedback taps (corrected plan: about 43,000); 88,453 cells written by synthesis, single buffers included | runs/first_synthesis.rst; release-1.2 |
-| outline | about 1.6:1, 53%; die at most 2,700,000 um2 | 2025.60 x 1266.30 um core, 1.600:1, 51.9%; die 2,636,944 um2 | release-1.2, `make checks` (targets) |
-| clock trees | balanced within 150 ps at the slow corner | clk 1.997 ns, axi_clk 1.995 ns, 2 ps apart | release-1.2, `make checks` (targets) |
-| spare cells | 2 to 3% of cell area, a group within 80 um of every flop | 155 groups, 2.80%, farthest flop 77.3 um | release-1.2, `make checks` (targets) |
-| scan | full scan and clock gating | 7 chains on clk, 1 on axi_clk, all shift clean, equal to the flow's chain report | release-1.2, `make checks` (scan-shift) |
-| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passed | release-1.2 |
-| static IR drop | 3% per rail | 0.14% (1.71 mV) at 59.4 mW | release-1.2 |
-| DRC, LVS | clean | 0 DRC violations with the extra rules, LVS match, both revisions, with fill | release-1.2 |
-| Metal1 density | kit: global 35 to 60% (M1.j, M1.k), every 800 um window 25 to 75% (M1Fil.h, M1Fil.k) | A0 35.8%, A1 35.8% | release-1.2, fill stage (the kit's density deck) |
-| Metal2 density | as Metal1 (M2.j, M2.k, M2Fil.h, M2Fil.k) | A0 35.4%, A1 35.4% | release-1.2, fill stage |
-| Metal3 density | as Metal1 (M3.j, M3.k, M3Fil.h, M3Fil.k) | A0 37.8%, A1 37.7% | release-1.2, fill stage |
-| Metal4 density | as Metal1 (M4.j, M4.k, M4Fil.h, M4Fil.k) | A0 36.6%, A1 36.5% | release-1.2, fill stage |
-| Metal5 density | as Metal1 (M5.j, M5.k, M5Fil.h, M5Fil.k) | A0 47.5%, A1 47.3% (release 1.1: 35.3%) | release-1.2, fill stage |
-| TopMetal1 density | kit: global 25 to 70% (TM1.c, TM1.d) | 41.3% in both revisions | release-1.2, fill stage |
-| A1: metal-only | no cell added, moved or resized; GDS differs only on metal, via and fill | 73 spare cells from 34 groups rewired, frozen check passed (9 of 9), equivalent to the patched RTL; 14 metal, via and fill layers differ, no base layer | release-1.2 (frozen, equiv, `make checks` layer-compare); runs/a1_eco.rst |
-
-Every 800 um window rule on the block's layers passes in both revisions (the
-kit's deck lists none). The kit's density rules on TopMetal2, Activ and
-GatPoly belong to the chip, which fills those layers; the block's GDS breaks
-TM2.c (no TopMetal2 fill) and AFil.g, as in release 1.1. The sign-off
-configuration leaves `[decks] density` off for that reason; the fill stage
-judges the block's own layers instead (integration notes, section Metal fill
-and density).
-
-### Clock tree and power
-
-Release 1.1 figures are those of run release-1.1; the clock report is `make
-clock-report` on each release's final A0 database with that run's extracted
-parasitics (runs/clock_1_2.rst).
-
-| figure | target | release 1.1 | release 1.2 | run |
-|---|---|---|---|---|
-| clock power, typical corner, workload | at most 20 mW | 33.0 mW | A0 13.4 mW, A1 13.4 mW | sign-off power |
-| total power | at most 67 mW | 79.3 mW | A0 59.4 mW, A1 59.4 mW | sign-off power |
-| clock buffers by size | from the plan | 1,992 buf_16, 71 buf_8, 13 buf_4 | 1 buf_16 (root driver), 1,183 buf_8 (931 behind gates), 554 buf_4 | clock report |
-| clock buffer and inverter area | | 94,942 um2 | 36,941 um2 | clock report |
-| clock net capacitance, typical | | 100.9 pF | 74.8 pF | clock report |
-| `clk` insertion delay, slow corner | | 2.072 ns | 2.053 ns | sign-off clocks |
-| `axi_clk` insertion delay, slow corner | | 2.128 ns | 2.014 ns | sign-off clocks |
-| skew within `clk`, slow corner | at most 0.45 ns | 0.304 ns | 0.358 ns | `make checks` (targets) |
-| skew within `axi_clk`, slow corner | at most 0.05 ns | 0.022 ns | 0.015 ns | `make checks` (targets) |
-| worst clock-path slew, every tree pin, both corners and modes | at most 0.30 ns | not limited (0.268 ns for `clk` at the slow corner) | 0.217 ns (`clk`, a clock gate's clock pin, slow corner, both modes); `axi_clk` 0.109 ns; at most 0.098 ns at the fast corner | `make checks` (clock-slew) |
-| cell area | | 985,818 um2 | 925,498 um2 | sign-off placement |
-| utilization | 53 +/- 2 points | 54.3% | 51.9% | sign-off placement |
-
-The release 1.1 skew figures come from this release's targets check, run
-afterwards on release 1.1's final database; its slew figure is the one that
-the clock slew check's bad-input run read on the release 1.1 layout, when no
-limit was set. The core keeps its release 1.1 size: at 51.9% the utilization stays inside
-the target, so the flow's sizing was not changed.
-
-![clock tree](runs/clock_tree_1_2.png)
-
-The picture shows the release 1.2 clock tree of A0 over its placement
-(`make clock-picture`): `sg13g2_buf_4` blue, `sg13g2_buf_8` orange, the root
-driver red, the clock gates green, with a line from each driver of a clock
-net to the buffers and gates that it drives.
-
-## Release 1.2
-
-This is release 1.2 of Vauxite-TEQ, revisions A0 and A1. It changes the
-clock tree, one fill rule, the flow's build record and the project's checks;
-the RTL and the testbench are those of release 1.1.
-
-What changed from release 1.1:
-
-- The clock tree is planned in the specification (Clocking, Clock tree) and
-  built to that plan: `sg13g2_buf_4` leaves of at most 8 sinks within 120 um,
-  `sg13g2_buf_8` root, branch and trunk buffers with a trunk buffer every
-  200 um, an `sg13g2_buf_16` root driver at the `clk` pin, SRAM clock pins
-  on leaf buffers of their own, split buffers sized for their load, each
-  gated branch moved towards the free registers' mean arrival, and the
-  `axi_clk` delay chain trimmed after legalization (`flow/config.mk`,
-  `flow/post_cts.tcl` and the clock hooks it sources). The plan was reviewed
-  before it was built (design review, rows 17 to 22).
-- Clock power fell from 33.0 to 13.4 mW and total power from 79.3 to
-  59.4 mW in A0. Both are goals in `signoff/vauxite.toml` and
-  `signoff/vauxite_a1.toml`.
-- Both modes' constraints limit the clock-path slew to 0.30 ns
-  (`set_max_transition -clock_path`), so the clock slew check of `make
-  checks` now measures every tree pin at each corner and mode. `make checks`
-  (targets) also judges the skew within each tree, with a new bad input (a
-  register with four buffers in front of its clock pin).
-- Metal5 fills as Metal4, at the kit's spacing with the protected nets
-  kept 1.0 um away, since with the release 1.0 rules it fell below 35% on
-  the new tree's routed block (`flow/fill.json`).
-- The flow refuses a second top-level `make` on the same build folder,
-  naming the process that holds it, and records each stage with the input
-  hashes that the make saw when it started (`flow/dates.py`).
-- `make clock-report` and `make clock-picture` give the tree's figures and
-  picture for any database.
-- The release 1.1 record quotes the read-back's package paths relative to
-  the checkout.
-
-It was built and signed off from a clean checkout of commit aa8d71e with an
-empty build folder (run release-1.2, runs/signoff_release_1_2.rst). In that
-one `make signoff`, both configurations printed SIGNOFF PASS (`vauxite`, 29
-checks, and `vauxite_a1`, 30 checks with frozen, each with its record
-written), both fill stages passed the kit's density rules on the block's
-layers, the read-back of both hand-off packages passed, and `make checks`
-passed with its bad-input tests. On the same build, `signoff run --release`
-printed `SIGNOFF PASS vauxite: 30 passed` and `SIGNOFF PASS vauxite_a1: 31
-passed` (runs release-a0-1.2 and release-a1-1.2). `signoff/pending` is
-empty. The commits after aa8d71e change only the records and documents,
-which no build step reads.
-
-To rebuild the release, clone the repository at commit aa8d71e or a later
+To rebuild the release, clone the repository at commit b1c5629 or a later
 commit, make `build/` an empty folder (or a link to one on a larger disk) and
-run `make signoff`. It takes about 2 h 40 min on 8 threads and ends with both
+run `make signoff`. It takes about 2 h 20 min on 8 threads and ends with both
 verdicts and `own checks: PASS`. The hand-off packages are then in
 `build/handoff` (A0) and `build/handoff/a1` (A1).
 
-Release 1.1 can still be rebuilt from commit e80f2a7 in the same way; its
-records are runs/signoff_release_1_1.rst and runs/fill_1_1.rst. Release 1.0
-can be rebuilt from commit adf1400 (runs/signoff_release.rst).
+Release 1.2 can still be rebuilt from commit aa8d71e in the same way (its
+records are runs/signoff_release_1_2.rst and runs/clock_1_2.rst), release
+1.1 from commit e80f2a7 and release 1.0 from commit adf1400.
 
 ## Open items
 
 These items stay open at the release. None of them is a sign-off miss.
 
-- Setup margin is thin. The worst path, a feedback lane's product register
-  (`u_eq.g_feedback[5].u_lane.product[20]`), keeps +0.011 ns in sign-off,
-  and +0.002 ns with every fill shape taken as grounded
-  (runs/fill_timing_1_2). Its capture register is clocked 0.28 ns before its
-  launch register, within the skew target of 0.45 ns.
+- Crosstalk delay and noise were not analysed. Neither the flow nor sign-off
+  computes them; coupling is 33.3% of the signal wire capacitance in
+  sign-off's slow-corner extraction (integration notes, Timing libraries
+  and analysis).
+- Setup margin is thin. The worst paths end at the product registers of
+  feed-forward lanes 0 and 3 (`u_eq.g_feedforward[0].u_lane.update_product[20]`
+  at +0.0376 ns in sign-off, +0.0226 ns with every fill shape
+  taken as grounded). The tap registers behind their clock gates are clocked
+  about 0.3 ns before the late free leaves that launch their update paths; a
+  later target for those gated branches was worked out but not built
+  (runs/liberty_1_3.rst).
+- A1's saturation flag input (`spare_083_0/D`) keeps +0.837 ns at the slow
+  corner as extracted but only +0.134 ns with every fill shape taken as
+  grounded (release 1.2: +1.83 and +1.37 ns): the relays every 150 um
+  lengthen its OR tree, and its long wires run through the refill.
+- A setup repair in the routed-block ECO was tried and left out: on the
+  release 1.2 layout it made sign-off's worst slack worse (-0.221 to
+  -0.354 ns), since the nets that it changed were rerouted longer than its
+  estimates (runs/liberty_1_3.rst).
 - Sign-off does not extract the fill. Its effect is bounded by `make
   fill-timing` with every fill shape taken as grounded; the floating fill was
   not extracted.
-- Metal2 passes its global density minimum by little (A0 35.4%, A1
-  35.4%, against 35%).
+- Metal2 passes its global density minimum by little (A0 35.14%, A1
+  35.06%, against 35%).
 - The SRAM clock pins sit at the leaf level of their interface registers,
   and the repair after the tree adds hold buffers in front of the SRAM
   inputs. An earlier tap, which the review suggested, was not tried
   (design review, row 20).
-- The fill's protection threshold of 0.8 ns was chosen from trial fills on
-  the routed block of release 1.1 before the hold ECO, and that of 0.3 ns
-  from A1's timing with the fill, both at the slow corner in func mode only
-  (runs/fill_1_1.rst); neither was chosen again for the new tree.
+- The fill's protection thresholds of 0.8 and 0.3 ns were chosen on release
+  1.1 (runs/fill_1_1.rst) and not chosen again for the new tree or the new
+  Liberty.
 - The mutant at rtl/decoder_traceback.sv:152 survives sign-off's mutation
   run. A SymbiYosys proof shows that it can't change the decoder's or the back
   end's ports in functional mode (runs/mutants.rst). Scan mode is not covered
@@ -225,15 +212,18 @@ These items stay open at the release. None of them is a sign-off miss.
 - The design's assertion `metric_bound` (path metrics within 96 after
   normalization) is not proved. A bounded run with the equalizer's strobe
   timing was clean to depth 23 only (runs/mutants.rst).
-- The bench runs took 40.8 s in all in A0 (run release-1.2), against the
-  40 s at which sign-off warns that gatesim and mutants get slow.
+- The clock picture of release 1.2 (`make clock-picture`) marks drivers of
+  nets whose signal type is CLOCK, so it shows 12 fewer buf_4 and 8 fewer
+  buf_8 than the clock report; it was not drawn again for release 1.3.
 
 ## Using the repository
 
 The tools the project needs are on the machine: `signoff` (the sign-off
 command, installed at /usr/local/bin), OpenROAD-flow-scripts with OpenROAD and
 Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy and pytest.
-The only kit is IHP SG13G2 (`$PDK_ROOT/ihp-sg13g2`).
+The only kit is IHP SG13G2 (`$PDK_ROOT/ihp-sg13g2`); the flow and sign-off
+read its standard-cell Liberty, revision 0.1.4, in place, and the flow
+platform's LEFs.
 
 | command | what it does |
 |---|---|
@@ -241,7 +231,8 @@ The only kit is IHP SG13G2 (`$PDK_ROOT/ihp-sg13g2`).
 | `make function` | `signoff run` on the RTL: bench and mutants |
 | `make place` | synthesis, floorplan, power grid, placement, spare cells and scan chains |
 | `make eco` | the routed A0 block with its hold and slew ECO and its timing-aware metal fill, to GDS; fails when a density rule of the block's layers breaks |
-| `make fill-timing` | setup and hold at each corner and mode, as extracted and with the fill drawn as grounded wires, with each unit's worst slack and the total signal capacitance (`FILL_TIMING_VARIANT=a1` for A1) |
+| `make fill-timing` | setup and hold at each corner and mode, as extracted and with the fill drawn as grounded wires, with each unit's worst slack and the total signal capacitance (`FILL_TIMING_VARIANT=a1` for A1; `STDCELL_LIB_DIR=$FLOW_HOME/platforms/ihp-sg13g2/lib` and a `FILL_TIMING` folder of its own for the platform's Liberty 0.1.3) |
+| `make data-slew` | data-path slew survey of A0's final layout or `SLEW_ODB`, on sign-off's extraction (`SLEW_SPEF`, `SLEW_CORNER`, `SLEW_MODE`), in build/slew |
 | `make clock-report`, `make clock-picture` | the clock tree's cells by size, capacitance, arrivals, skew, worst slew and power estimate, and its picture over the placement, for A0's final database or `CLOCK_ODB` (`CLOCK_SPEF`, `CLOCK_CORNER`), in build/clock |
 | `make handoff` | A0's hand-off views in build/handoff: GDS, LEF, Liberty, netlist, SPEF, SDC, spare-cell map, scan chain report |
 | `make a1-eco`, `make handoff-a1` | revision A1 from A0's final database, and its hand-off views and layer comparison in build/handoff/a1 |
