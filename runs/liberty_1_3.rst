@@ -233,9 +233,11 @@ What was not checked
   gates about 0.3 ns before the late free leaves that launch their update
   paths. A useful-skew target for those gated branches (the paths that the
   tap registers launch had at least 1.48 ns of setup slack in lib014-base)
-  was worked out but not built, since the release run's setup margin did
-  not need it.
+  was worked out but not built in this release; the release closed without
+  it, with +0.0376 ns of setup margin.
 - Crosstalk delay and noise were not analysed (integration notes, Timing
   libraries and analysis).
-- Revision A1 of the lib014 runs was not timed; A1 of release 1.3 is in the
-  release record.
+- A1 of the release 1.2 build was timed with 0.1.4 as well (``signoff run
+  signoff/vauxite_a1.toml --only timing,power``): -0.2208 ns setup, +0.0665 ns
+  hold, 60.41 mW. A1 of lib014-base was not built. A1 of release 1.3 is in
+  the release record.

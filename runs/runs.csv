@@ -65,7 +65,7 @@ lib014-base,2026-12-25,bf9ebe3 (Liberty 0.1.4 only),make eco (8 threads) and sig
 eco-trial,2026-12-25,release-1.2 layout through an ECO with chain removal and setup repair (between 36a2583 and 81859f5),ECO (4 threads) and signoff run --only timing,-0.3541,-2.412,,,,,"chain removal: feedback tap class 23 endpoints at -0.160 to 2 at -0.031; the setup repair made the product paths worse (-0.221 to -0.354) and was left out"
 fix-1,2026-12-25,ca5b87b with the ECO of 81859f5,make eco (8 threads) and signoff run --only timing power placement,0.0376,0.000,0.063,0,,955135,"slew limit 0.50 ns, spare room, chain removal (14 chains, 139 buffers); worst data slew 0.491 ns; utilization 53.1%; power 60.90 mW, clock 13.01 mW; A1 of b1c5629 on this build: setup +0.0377, electrical PASS"
 release-1.3-first A0,2026-12-25,81859f5 clean checkout,make signoff SIGNOFF_FLAGS=--record (8 threads),0.0376,0.000,0.063,0,0,955135,"SIGNOFF PASS vauxite with 29 checks; grounded-fill bound +0.0226 ns; with Liberty 0.1.3 +0.329 ns; coupling 132.7 of 398.9 pF"
-release-1.3-first A1,2026-12-25,81859f5 clean checkout,same make signoff (7964 s, exit 2),,,,,,,"SIGNOFF FAIL vauxite_a1: electrical, 31 pins over the 0.50 ns data-path slew limit (worst 0.725 ns at the threshold copies' taps); read-back and make checks PASS; A1's relays changed in b1c5629"
+release-1.3-first A1,2026-12-25,81859f5 clean checkout,same make signoff (7964 s, exit 2),,,,,,"SIGNOFF FAIL vauxite_a1: electrical, 31 pins over the 0.50 ns data-path slew limit (worst 0.725 ns at the threshold copies' taps); read-back and make checks PASS; A1's relays changed in b1c5629"
 ci-trial-81859f5,2026-12-25,81859f5 clean clone,bash .ci/run with an empty HOME,,,,,,,8 passed 0 failed
 ci-trial-2eab052,2026-12-25,2eab052 clean clone,bash .ci/run with an empty HOME,,,,,,,8 passed 0 failed
 release-1.3 A0,2026-12-25,b1c5629 clean checkout,make signoff SIGNOFF_FLAGS=--record (8 threads),0.0376,0.000,0.063,0,0,955135,"SIGNOFF PASS vauxite with 29 checks (record written); Liberty 0.1.4; clock 13.01 mW, total 60.90 mW, utilization 53.1%; worst data slew 0.491 ns; density PASS (Metal2 35.14%); fill-timing grounded +0.0226 ns; with Liberty 0.1.3 +0.329 ns (runs/signoff_release_1_3.rst)"
