@@ -71,3 +71,5 @@ ci-trial-2eab052,2026-12-25,2eab052 clean clone,bash .ci/run with an empty HOME,
 release-1.3 A0,2026-12-25,b1c5629 clean checkout,make signoff SIGNOFF_FLAGS=--record (8 threads),0.0376,0.000,0.063,0,0,955135,"SIGNOFF PASS vauxite with 29 checks (record written); Liberty 0.1.4; clock 13.01 mW, total 60.90 mW, utilization 53.1%; worst data slew 0.491 ns; density PASS (Metal2 35.14%); fill-timing grounded +0.0226 ns; with Liberty 0.1.3 +0.329 ns (runs/signoff_release_1_3.rst)"
 release-1.3 A1,2026-12-25,b1c5629 clean checkout,same make signoff,0.0377,0.000,0.063,0,0,955135,"SIGNOFF PASS vauxite_a1 with 30 checks incl. frozen; 103 spare cells; clock 13.02 mW, total 60.92 mW; density PASS (Metal2 35.06%); fill-timing grounded +0.0230 ns; read-back of both packages PASS; make checks PASS with bad inputs; whole run 8362 s, exit 0"
 release-a0-1.3,2026-12-25,b1c5629 clean checkout build,signoff run --release of A0 (-j 4),0.0376,0.000,0.063,0,0,955135,SIGNOFF PASS vauxite with 30 checks; record 17 of 17
+release-a1-1.3,2026-12-26,b1c5629 clean checkout build,signoff run --release of A1 (-j 8),0.0377,0.000,0.063,0,0,955135,SIGNOFF PASS vauxite_a1 with 31 checks; record 17 of 17
+ci-trial-e912975,2026-12-26,e912975 clean clone,bash .ci/run with an empty HOME,,,,,,,8 passed 0 failed

@@ -225,13 +225,17 @@ Release bars
 ------------
 
 Both configurations were run with ``--release`` on the same build, each
-with its own output folder (runs release-a0-1.3 and release-a1-1.3, 4
-threads each), A0's beside the run's A1 steps and A1's after its A1
-sign-off:
+with its own output folder (runs release-a0-1.3 and release-a1-1.3), A0's
+on 4 threads beside the run's A1 steps and A1's after the run had ended:
 
 .. code-block:: text
 
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS vauxite: 30 passed; not applicable: frozen, rebuilt, levels, faults
    
-   (A1: run release-a1-1.3 had not finished at this commit)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vauxite_a1: 31 passed; not applicable: rebuilt, levels, faults
+
+The release bars gave the same verdicts as the ordinary runs, without the
+kit's extra DRC rules, which a release of over 10,000 cells leaves out.
+A1's release run took 8 threads (``-j 8``).

@@ -149,9 +149,9 @@ SIGNOFF PASS (`vauxite`, 29 checks, and `vauxite_a1`, 30 checks with frozen,
 each with its record written), both fill stages passed the kit's density
 rules on the block's layers, the read-back of both hand-off packages passed,
 and `make checks` passed with its bad-input tests. On the same build,
-`signoff run --release` printed `SIGNOFF PASS vauxite: 30 passed` (run
-release-a0-1.3); A1's release run (release-a1-1.3) had not finished at this
-commit.
+`signoff run --release` printed `SIGNOFF PASS vauxite: 30 passed` and
+`SIGNOFF PASS vauxite_a1: 31 passed` (runs release-a0-1.3 and
+release-a1-1.3).
 `signoff/pending` is empty. The commits after b1c5629 change only the
 records and documents, which no build step reads.
 
