@@ -67,7 +67,8 @@
    "+test=sync",
    "+test=saturation",
    "+test=status",
-   "+test=adapt"
+   "+test=adapt",
+   "+test=adapt +case=a53"
   ]
  },
  "spec": "doc/specification.rst",

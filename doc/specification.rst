@@ -228,7 +228,9 @@ Code
 The transmitter has the structure of the 8-VSB trellis coder of ATSC A/53
 Part 2 (section on the trellis coder): twelve interleaved encoders, a precoder
 on X2, an uncoded Z1 = X1, a 4-state code that gives Z0, and the mapping
-level = 2 * (4 * Z2 + 2 * Z1 + Z0) - 7. The exact state update used here is
+level = 2 * (4 * Z2 + 2 * Z1 + Z0) - 7. In the 4-state code, s0 is the delay
+that the XOR of X1 feeds and gives Z0, and s1 is the delay that s0 feeds, so
+that z0(n+1) = z0(n-1) xor x1(n) within one encoder. The exact state update is
 the following. Encoder k keeps a state (s1, s0) and a precoder bit. For a data
 symbol of encoder k with input bits (x2, x1):
 
@@ -237,15 +239,15 @@ symbol of encoder k with input bits (x2, x1):
    z2 = x2 xor previous z2 of encoder k       precoder
    z1 = x1
    z0 = s0
-   next state: s1 = s0 xor x1, s0 = s1
+   next state: s0 = s1 xor x1, s1 = s0
 
 States are numbered S = 2 * s1 + s0. All encoder states and precoder bits start
 at 0. The encoders keep their state over sync symbols and the field sync
 segment.
 
-Each next state S' = (s1', s0') has two predecessors, P_j = 2 * s0' + j for
-j = 0, 1, reached with x1 = s1' xor j and coset c = 2 * x1 + j. Coset c holds
-the levels 2c - 7 (z2 = 0) and 2c + 1 (z2 = 1).
+Each next state S' = (s1', s0') has two predecessors, P_j = 2 * j + s1' for
+j = 0, 1, reached with x1 = s0' xor j and z0 = s1', so with coset
+c = 2 * x1 + s1'. Coset c holds the levels 2c - 7 (z2 = 0) and 2c + 1 (z2 = 1).
 
 Branch metrics
 ~~~~~~~~~~~~~~
@@ -284,8 +286,8 @@ Traceback
 
 The best state of a decoder is the state with the smallest path metric after
 its latest step (the lowest index on a tie). Tracing back one step from state
-S' at a step with survivor (j, z2) gives the state 2 * s0' + j before that
-step. The branch of a step at state S' gives x1 = s1' xor j, z0 = j,
+S' at a step with survivor (j, z2) gives the state 2 * j + s1' before that
+step. The branch of a step at state S' gives x1 = s0' xor j, z0 = s1',
 z1 = x1 and the level 2 * (4 * z2 + 2 * z1 + z0) - 7.
 
 To find the branch of data symbol n (decoder k): start at decoder k's best
@@ -316,7 +318,7 @@ decoder k made after step(n)) and gives:
 
 .. code-block:: text
 
-   x1 = s1' xor j
+   x1 = s0' xor j
    x2 = z2 xor previous decided z2 of decoder k       (that z2 is then replaced)
 
 The decided z2 of every decoder starts at 0.

@@ -2,6 +2,7 @@
 
 import argparse
 import filecmp
+import math
 import sys
 import tempfile
 import time
@@ -34,6 +35,7 @@ class Case:
     mapper: int = 0x4
     samples: int = 0
     purpose: str = ""
+    error_free: bool = False
 
     def writes(self):
         return ((CONTROL, self.control), (STEP, self.step), (SKEW, self.skew), (MAPPER, self.mapper))
@@ -100,8 +102,14 @@ CASES = {
         control=0x5, purpose="adaptation off, every coefficient keeps its reset value"),
     "threshold": Case(
         Scenario(seed=19, segments=8, segments_before=2, skew=21,
-                 channel_a=MULTIPATH_A, channel_b=MULTIPATH_B, snr_db=14.0),
+                 channel_a=MULTIPATH_A, channel_b=MULTIPATH_B, snr_db=13.0),
         step=0x777, mapper=0x3004, purpose="reliability threshold 48, which revision A1 uses"),
+    "a53": Case(
+        Scenario(seed=31, segments=3, segments_before=1, skew=-123,
+                 channel_a=CLEAN, channel_b=CLEAN, snr_db=math.inf),
+        error_free=True,
+        purpose="the A/53 trellis code on channels without echo or noise: every decided bit must be the "
+                "transmitted one"),
 }
 
 
@@ -220,8 +228,10 @@ def generate(name, case, folder, feedback_taps, trace_folder=None):
         settings.extend((address, data))
     write_lines(folder / "settings.hex", name, settings, 8)
 
-    # Write revision A1 files where they differ
+    # Write revision A1 files where they differ, and no stale ones
     differs = []
+    for stem in ("expected", "registers"):
+        (folder / f"{stem}.a1.hex").unlink(missing_ok=True)
     if (case.mapper >> 8) & 0x3F:
         revised = Receiver(feedback_taps, "A1").run(stream, case.writes())
         revised_expected = [output.word() for output in revised.outputs]
@@ -233,6 +243,8 @@ def generate(name, case, folder, feedback_taps, trace_folder=None):
             differs.append("registers")
 
     errors, data, last = bit_errors(signal, result.outputs)
+    if case.error_free and (errors or not data):
+        raise SystemExit(f"case {name}: {errors} bit errors in {data} data symbols, the case must decode without error")
     summary = {
         "name": name,
         "purpose": case.purpose,
@@ -265,7 +277,7 @@ def write_readme(folder, summaries, feedback_taps):
         rows.append(f"   * - {summary['name']}\n"
                     f"     - {summary['purpose']}\n"
                     f"     - {summary['skew']}\n"
-                    f"     - {summary['snr']:g}\n"
+                    f"     - {'none' if math.isinf(summary['snr']) else format(summary['snr'], 'g')}\n"
                     f"     - {summary['step']:03x}\n"
                     f"     - {summary['samples']}\n"
                     f"     - {summary['outputs']}\n"
@@ -290,11 +302,11 @@ every case with ``{command} --out tests/cases``, and
 files. For another tap count, add ``--feedback-taps N``.
 
 The streams come from the model's transmitter. Random bits pass through the
-twelve interleaved trellis encoders, which start at the first field sync of
-the stream. Segments carry the sync levels and field sync segments a
+twelve interleaved trellis encoders of ATSC A/53, which start at the first
+field sync of the stream. Segments carry the sync levels and field sync segments a
 pseudo-random pattern of +5 and -5. Each branch has its own channel at T/2,
 built from a raised-cosine pulse (roll-off 0.5) and the echoes of the case,
-and its own Gaussian noise. Samples are quantized at 32 per level. A few
+and its own Gaussian noise (none where the SNR column says none). Samples are quantized at 32 per level. A few
 hundred samples without sync flags come first.
 
 Files

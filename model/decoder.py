@@ -21,8 +21,8 @@ def branch_metrics(y):
 
 
 def branch_level(state, survivor, z2):
-    x1 = (state >> 1) ^ survivor
-    return x1, 2 * (4 * z2 + 2 * x1 + survivor) - 7
+    x1 = (state & 1) ^ survivor
+    return x1, 2 * (4 * z2 + 2 * x1 + (state >> 1)) - 7
 
 
 class Step:
@@ -57,8 +57,8 @@ class TrellisDecoder:
         for state in range(STATES):
             high = state >> 1
             low = state & 1
-            coset = [2 * (high ^ j) + j for j in (0, 1)]
-            candidate = [old[2 * low + j] + metrics[coset[j]] for j in (0, 1)]
+            coset = [2 * (low ^ j) + high for j in (0, 1)]
+            candidate = [old[2 * j + high] + metrics[coset[j]] for j in (0, 1)]
             chosen = 1 if candidate[1] < candidate[0] else 0
             new.append(candidate[chosen])
             survivor.append(chosen)
@@ -85,7 +85,7 @@ class TrellisDecoder:
         if step_number < base:
             raise IndexError(f"step {step_number} of decoder {decoder} has left the history")
         for number in range(self.steps_made(decoder) - 1, step_number, -1):
-            state = 2 * (state & 1) + history[number - base].survivor[state]
+            state = 2 * history[number - base].survivor[state] + (state >> 1)
         step = history[step_number - base]
         return state, step
 

@@ -38,6 +38,31 @@ def test_soft_map_known_values():
         assert soft_map(y, slope) == (mean, reliability)
 
 
+def test_trellis_encoder_a53_example():
+    # One encoder from state 0, x2 = 0: (Z1, Z0) as the A/53 trellis coder gives them
+    x1_bits = [0, 1, 1, 0, 1, 0, 1, 1, 1, 0]
+    expected = ["00", "10", "11", "01", "11", "00", "11", "11", "10", "00"]
+    encoder = TrellisEncoder()
+    coded = []
+    for x1 in x1_bits:
+        level = encoder.encode(0, x1)
+        z = (level + 7) // 2
+        coded.append(f"{(z >> 1) & 1}{z & 1}")
+    print(f"A/53 example: {' '.join(coded)}")
+    assert coded == expected
+
+
+def test_trellis_encoder_a53_recursion():
+    # A/53: Z0 is the delay that the XOR of X1 feeds, so z0(n+1) = z0(n-1) xor x1(n)
+    generator = random.Random(7)
+    encoder = TrellisEncoder()
+    x1_bits = [generator.randrange(2) for _ in range(500)]
+    z0 = [(encoder.encode(generator.randrange(2), x1) + 7) // 2 & 1 for x1 in x1_bits]
+    assert z0[0] == 0 and z0[1] == x1_bits[0]
+    for n in range(1, len(x1_bits) - 1):
+        assert z0[n + 1] == z0[n - 1] ^ x1_bits[n]
+
+
 def test_trellis_round_trip():
     generator = random.Random(5)
     encoder = TrellisEncoder()

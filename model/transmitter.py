@@ -30,7 +30,7 @@ class TrellisEncoder:
         s0 = self.state & 1
         z2 = x2 ^ self.z2
         self.z2 = z2
-        self.state = 2 * (s0 ^ x1) + s1
+        self.state = 2 * s0 + (s1 ^ x1)
         return 2 * (4 * z2 + 2 * x1 + s0) - 7
 
 

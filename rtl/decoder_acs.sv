@@ -71,12 +71,13 @@ module decoder_acs (
         end
     end
 
-    // Stage 2: add, compare, select per next state
+    // Stage 2: add, compare, select per next state S' = 2 * s1' + s0'.
+    // Predecessor j is 2 * j + s1', reached with x1 = s0' xor j, so its coset is 2 * x1 + s1'.
     for (genvar s = 0; s < 4; s++) begin : g_state
-        localparam int PREDECESSOR_0 = 2 * (s % 2);
-        localparam int PREDECESSOR_1 = 2 * (s % 2) + 1;
-        localparam int COSET_0 = 2 * (s / 2);
-        localparam int COSET_1 = 2 * (1 - s / 2) + 1;
+        localparam int PREDECESSOR_0 = s / 2;
+        localparam int PREDECESSOR_1 = 2 + s / 2;
+        localparam int COSET_0 = 2 * (s % 2) + s / 2;
+        localparam int COSET_1 = 2 * (1 - s % 2) + s / 2;
         logic [7:0] candidate_0;
         logic [7:0] candidate_1;
         logic signed [8:0] difference;

@@ -159,7 +159,8 @@ module decoder_traceback (
         end
     end
 
-    // Trace back through the steps of this word after the traced one
+    // Trace back through the steps of this word after the traced one:
+    // from state S' = 2 * s1' + s0' with survivor j, the state before the step is 2 * j + s1'
     logic [1:0] chain [5];
 
     assign chain[4] = trace_first ? trace_start_state : trace_state;
@@ -168,10 +169,10 @@ module decoder_traceback (
         logic [7:0] step_bits;
 
         assign step_bits = survivor_word[8 * o +: 8];
-        assign chain[o] = trace_range[o] ? {chain[o + 1][0], step_bits[2 * chain[o + 1]]} : chain[o + 1];
+        assign chain[o] = trace_range[o] ? {step_bits[2 * chain[o + 1]], chain[o + 1][1]} : chain[o + 1];
     end
 
-    // Take the branch of the traced step
+    // Take the branch of the traced step: x1 = s0' xor j, z0 = s1'
     logic [7:0] branch_bits;
     logic       branch_select;
     logic       branch_z2;
@@ -180,7 +181,7 @@ module decoder_traceback (
     assign branch_bits = survivor_word[8 * trace_bottom_offset +: 8];
     assign branch_select = branch_bits[2 * chain[0]];
     assign branch_z2 = branch_bits[2 * chain[0] + 1];
-    assign branch_x1 = chain[0][1] ^ branch_select;
+    assign branch_x1 = chain[0][0] ^ branch_select;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -196,7 +197,7 @@ module decoder_traceback (
             mean_branch <= '0;
         end else if (trace_active && trace_last && trace_mean) begin
             mean_state <= chain[0];
-            mean_branch <= {branch_z2, branch_x1, branch_select};
+            mean_branch <= {branch_z2, branch_x1, chain[0][1]};
         end
     end
 
