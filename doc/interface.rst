@@ -98,8 +98,10 @@ Front end
 ~~~~~~~~~
 
 ``fe_valid`` is asserted for one cycle for each T/2 sample, at most once in
-3 cycles and, on average, exactly twice per slot of 13 cycles. Both branches
-share it. The phase of the strobes within a slot is free. Samples are ignored
+3 cycles and, on average, exactly twice per slot of 13 cycles. Any pattern
+within these two limits is allowed. The underflow and overflow rules of the
+aligner decide what is lost, and a steady two strobes per slot loses nothing.
+Both branches share it. The phase of the strobes within a slot is free. Samples are ignored
 while the core is in reset, which lasts from two ``clk`` edges after ``rst_n``
 falls to two edges after it rises.
 
@@ -169,7 +171,7 @@ Registers
    * - 0x18
      - MEASURED_SKEW
      - RO
-     - [10:0] skew in T/2 samples, B late is positive; [16] valid
+     - [10:0] skew in T/2 samples, B late is positive, not specified while [16] is 0; [16] valid
    * - 0x1C
      - COEF_INDEX
      - RW
@@ -181,10 +183,11 @@ Registers
    * - 0x24
      - CONFIG
      - RO
-     - [7:0] 24 feed-forward taps per branch, [15:8] ``FEEDBACK_TAPS``, [23:16] number of lanes
+     - [7:0] 24 feed-forward taps per branch, [15:8] ``FEEDBACK_TAPS`` (K), [23:16] number of lanes, 4 + ceil((K - 1) / 12): 10 at K = 64, 15 at K = 128
 
-Writes to read-only registers are ignored. SKEW.value is signed and must lie
-within -500 to +500. A larger value drops the alignment and sets overflow.
+Writes to read-only registers are ignored. SKEW.value is signed. When
+auto_align is 0, SKEW.value must lie within -500 to +500, and a larger value
+drops the alignment and sets overflow. In auto mode the value is not used.
 
 Settings
 ~~~~~~~~
@@ -233,7 +236,10 @@ feedback tap 1. The read holds ``rvalid`` low until a snapshot taken after the
 last COEF_INDEX write exists, which takes at most 13 ``clk`` cycles after the
 write (7 ``axi_clk`` cycles). A COEF_INDEX write and a COEF_DATA read whose
 address handshakes fall on the same edge: the read returns the new index's
-coefficient. While the core is in reset the read returns 0 at once.
+coefficient. The snapshot is renewed on every pass of the mux, once a slot
+(tap 1 in every cycle), so a read returns a value at most one slot old. While
+the core is in reset the read returns 0 at once. After the core reset ends, a
+read waits at most 13 ``clk`` cycles for the first snapshot.
 
 Resets
 ------
@@ -252,7 +258,7 @@ Resets
    * - ``axi_rst_n``
      - 3 ``axi_clk`` cycles
      - the register file; every AXI ready and valid is low
-     - the core, which takes the default settings at its next segment start
+     - the core: run and the skew settings take their reset values at once, which drops the alignment when the skew in use changes; the other settings apply from its next segment start
 
 Both clocks must run while a reset is asserted. Each reset acts two edges of
 its own clock after the port changes. After ``axi_rst_n`` rises, the slave

@@ -344,7 +344,9 @@ branch, with its sync flags. The front end asserts ``fe_valid`` at most once
 in 3 cycles and, on average, exactly twice per slot. A segment sync flag marks
 the on-time sample of the first symbol of a segment. A field sync flag is set
 together with the segment sync flag on the first symbol of the field sync
-segment.
+segment. The front end must deliver every sample of both branches. After a
+lost or repeated sample, write CONTROL.restart, because the loss of an odd
+number of samples is not detected.
 
 Samples are numbered w = 0, 1, 2 ... from reset in one count for both branches,
 and stored in each branch's ring (256 words of two samples, sample w at word
@@ -369,8 +371,11 @@ in T/2 samples (B late is positive). It is valid once both branches have
 shown a segment sync since reset or restart. MEASURED_SKEW reads it.
 
 The skew in use is the measured one when CONTROL.auto_align is 1, and
-SKEW.value otherwise. With SKEW.hold = 1 (and auto_align = 1) the skew
-measured when alignment was reached is kept until alignment is dropped.
+SKEW.value otherwise. With SKEW.hold = 1 (and auto_align = 1) the skew with
+which the alignment started stays in use until the alignment is dropped. A
+change that the starting A sync sample itself makes to the measurement still
+drops it. A switch to auto_align = 1 while the measurement is not valid may
+keep or drop the alignment.
 
 Read side
 ~~~~~~~~~
@@ -394,8 +399,9 @@ A's second sync. In manual mode it is always known. A manual skew must not
 point at samples before sample 0. The
 aligner then waits until word r0 + 2 is complete (every sample it needs
 written), checked at phase 0 of each slot, and presents word r0 in the next
-slot, word r0 + 1 in the slot after, and so on, one word per slot. Once
-aligned, STATUS.aligned is 1.
+slot, word r0 + 1 in the slot after, and so on, one word per slot.
+STATUS.aligned is 1 from the phase-0 check that finds word r0 + 2 complete
+until the alignment is dropped.
 
 A word is complete at a check when every sample it needs had its
 ``fe_valid`` registered in a cycle before that phase 0. The start check and the
@@ -410,9 +416,15 @@ again, when:
   with auto_align = 0),
 * CONTROL.restart is written with 1, or CONTROL.run is 0.
 
+A drop empties every slot that starts more than five clk cycles after its
+cause (the handshake edge of the register write, or the edge that registers
+the strobe concerned). A slot that starts earlier may still present its word.
+
 Overflow is flagged in every cycle in which the skew in use is known and
 beyond 500, and when sample 2r - D + 512 arrives before word r is presented (D
-being the longer branch delay). While run is 0, samples are neither counted
+being the longer branch delay). A sample arrives in the cycle in which its
+``fe_valid`` is registered, and the check counts arrivals up to phase 11 of the
+slot before word r is presented. While run is 0, samples are neither counted
 nor stored and the skew measurement keeps its value. A restart clears the skew
 measurement but keeps the sample count, the segment number and the lock.
 
@@ -431,13 +443,16 @@ Settings
 The core works from its own copy of adapt, the three step shifts, the slope
 and the threshold. The copy is taken at every empty slot and at every symbol
 with p = 0, at the equalizer output, and applies from that symbol on (its
-mapper, its error and its update). A register write therefore takes effect at
-the next segment start. The skew settings apply to the aligner directly.
+mapper, its error and its update). The copy takes the values that the
+registers hold in phase 3 of the output slot. A register write therefore takes
+effect at the next segment start. The skew settings apply to the aligner directly.
 
 Slot timing
 -----------
 
-A slot counter gives the phase 0 to 12 of each slot. The units keep this
+A slot counter gives the phase 0 to 12 of each slot. It is at phase 0 in the
+core's first cycle out of reset, the cycle that ends on the third ``clk`` edge
+after ``rst_n`` rises. The units keep this
 schedule (slot S presents word j = m + 4):
 
 .. list-table::

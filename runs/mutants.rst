@@ -88,7 +88,10 @@ contents, and then deletes the macros.
      - FAIL at step 16
 
 The results above come from one run of the script in the working checkout
-at the commit that added it (13 min 32 s, one solver at a time). The two
+at the commit that added it (13 min 32 s, one solver at a time). The script
+was run again on the decoder of the A/53 trellis code (commit afe9fbe,
+1,008 s): every task gave the same result, at the same steps (3767, 3768,
+24 and 16). The two
 PASS results are unbounded, so the survivor is equivalent at the
 decoder's and the back end's ports in functional mode, and no bench test can
 catch it. The stuck-at-0 mutant, which does change the ports, fails the same

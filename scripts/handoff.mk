@@ -71,3 +71,17 @@ handoff-readback-detects:
 	grep -F "handoff-readback: miss, port $(HANDOFF_CASE_PIN) of the netlist is not in the LEF macro" $(HANDOFF_CHECKS)/readback_detects.log
 	grep "^handoff-readback: miss, 8 flops of vauxite_scan_chains.txt are not in the netlist" $(HANDOFF_CHECKS)/readback_detects.log
 	grep "^handoff-readback: FAIL slow" $(HANDOFF_CHECKS)/readback_detects.log
+
+# Window of axi_clk's arrival against clk at the pins, from a package's netlist and SPEF, one corner a session
+CLOCK_WINDOW_LOGS = $(HANDOFF_CHECKS)/clock_window_$(notdir $(HANDOFF_PACKAGE))
+STDCELL_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
+.PHONY: clock-window
+clock-window:
+	@mkdir -p $(CLOCK_WINDOW_LOGS); failed=""; \
+	for corner in slow typ fast; do \
+	  WINDOW_PACKAGE=$(HANDOFF_PACKAGE) WINDOW_CORNER=$$corner WINDOW_SRAMS="$(HANDOFF_SRAMS)" STDCELL_LIB_DIR=$(STDCELL_LIB_DIR) \
+	    sta -no_init -no_splash -threads 4 -exit scripts/clock_window.tcl > $(CLOCK_WINDOW_LOGS)/$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	  grep "^clock-window:" $(CLOCK_WINDOW_LOGS)/$$corner.log || { echo "clock-window: no report from corner $$corner"; failed="$$failed $$corner"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock-window: FAIL, corners$$failed, logs in $(CLOCK_WINDOW_LOGS)"; exit 1; fi

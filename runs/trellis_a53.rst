@@ -1,0 +1,87 @@
+Trellis code of ATSC A/53
+=========================
+
+Release 1.4 decodes the trellis code of ATSC A/53 Part 2. Up to release 1.3,
+the specification, the reference model and the RTL used another 4-state
+code, so a standard broadcast was decoded wrongly while every comparison
+with the model passed.
+
+The miss
+--------
+
+In A/53's trellis coder, X1 and the output of the second delay are XORed
+into the first delay, whose output is Z0 and feeds the second delay. With
+the state (s1, s0) and Z0 = s0:
+
+.. code-block:: text
+
+   A/53:           s0' = s1 xor x1, s1' = s0      z0(n+1) = z0(n-1) xor x1(n)
+   releases 1.0 to 1.3:  s1' = s0 xor x1, s0' = s1      z0(n+2) = z0(n) xor x1(n)
+
+One encoder from state 0 with x1 = 0, 1, 1, 0, 1, 0, 1, 1, 1, 0 gives
+(Z1, Z0) = 00 10 11 01 11 00 11 11 10 00 with A/53's update, and 00 10 10 ...
+with the old one. On the old RTL, the case ``a53`` below (A/53 code,
+channels without echo or noise, 64 feedback taps) came out with 93 of its
+828 data symbols different from the model's decisions, which equal the
+transmitted bits. The posterior means fed back from tap 27 on come from the
+same decoder, so the feedback filter was fed wrong means as well. The bench
+can't set ``FEEDBACK_TAPS``, so 128 taps was not simulated here.
+
+The old code was in the specification (Decoder: Code, Traceback and
+Decisions), in ``model/transmitter.py`` and ``model/decoder.py``, and in
+``rtl/decoder_acs.sv`` (predecessors and cosets of each next state) and
+``rtl/decoder_traceback.sv`` (previous state in the traceback, x1 and z0 of
+the branch). The cases in tests/cases were written by the same model.
+
+The mend
+--------
+
+For next state S' = (s1', s0'), the predecessors are P_j = 2 * j + s1'
+(j = 0, 1), reached with x1 = s0' xor j and z0 = s1', so with coset
+c = 2 * x1 + s1'. One step back from S' with survivor j gives 2 * j + s1'.
+Commit afe9fbe changes exactly these in the specification, the model
+(encoder state update; decoder cosets, predecessors, traceback and branch
+level) and the RTL (``PREDECESSOR_0/1``, ``COSET_0/1``; the traceback chain
+``{survivor, s1'}``, ``branch_x1 = s0' ^ survivor`` and the z0 of the mean's
+branch). Branch metrics, ties, reliability, the posterior means, the
+24-step decisions, the latency of 290 symbols and one symbol per 13 cycles
+are unchanged.
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - on the old model or RTL
+     - on the mended ones
+   * - ``make model-test``: ``test_trellis_encoder_a53_example`` (the sequence above) and ``test_trellis_encoder_a53_recursion`` (z0(n+1) = z0(n-1) xor x1(n) over 500 symbols)
+     - both fail (old model)
+     - 12 passed
+   * - bench run ``test=adapt,case=a53``: new case ``a53``, the A/53 code on channels without echo or noise, skew -123; the case writer stops unless the model decides every transmitted bit (828 data symbols, 0 bit errors)
+     - BENCH FAIL: 93 of 1664 outputs differ from the model, 125 wrong bits against the transmitted data (old RTL, new cases, ``signoff run --only bench``)
+     - BENCH PASS: 0 of 1664 differ, 0 wrong bits
+   * - the other bench runs with the regenerated cases
+     - ``test=saturation``, ``test=status`` and ``test=adapt`` fail as well (old RTL)
+     - ``make function`` PASS: lock, design, bench (10 runs, 31.2 s of simulation), coverage, mutants (the survivor at ``rtl/decoder_traceback.sv:152`` as before); ``make a1-bench`` PASS
+
+Every case was written again by the mended model (``make cases``). Two
+cases changed beyond their stimulus and registers:
+
+- ``saturation``: 797 bit errors and 21,258 saturation events (were 811 and
+  21,552). The case still saturates every tap.
+- ``threshold``: at 14 dB the A/53 code left 4 bit errors, and revision
+  A1's decisions equalled A0's, so the case no longer tested A1's gate on
+  the decisions. A probe of seeds 19, 20, 26 and 27 at 14, 13 and 12 dB
+  (model only) gave, for seed 19 at 13 dB, 36 bit errors in A0 and 49 in A1
+  with 20 outputs that differ; the case now runs at 13 dB with seed 19. The
+  case writer now also removes an A1 file that no longer differs, which
+  would otherwise have stayed stale.
+
+Layout
+------
+
+The RTL of A0 changed, so both revisions were laid out again from
+synthesis: A0 by the whole flow, and A1 by the same metal-only ECO on the new
+A0 database (runs/signoff_release_1_4.rst).
