@@ -175,6 +175,28 @@ foreach net $held {
   $net setDoNotTouch 0
 }
 
+# repair_design mends a long wire's slew with the smallest buffer that meets it, whatever the setup slack.
+# On the A/53 decoder's first layout it put two sg13g2_buf_1 on a 117 fF wire into a product register
+# (feedback lane 7): 0.57 ns of stage delay, and the path went from +0.089 ns to -0.199 ns as extracted,
+# while this session's estimate of the new wires read -0.054 ns. With the same wires, sg13g2_buf_2 read
+# -0.043 ns, sg13g2_buf_4 +0.061 ns and sg13g2_buf_8 +0.096 ns (run record of release 1.4). So every buffer
+# that it added on a path with less than ECO_SIZE_SLACK of setup slack in this session, twice the estimate's
+# error there, takes ECO_SIZE_CELL instead.
+set sized_up 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set master [$inst getMaster]
+  if {![string match sg13g2_buf_* [$master getName]] || [$master getName] eq $::env(ECO_SIZE_CELL)} continue
+  set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] 0]
+  set slack [get_property $output slack_max]
+  if {$slack eq "INF" || $slack >= $::env(ECO_SIZE_SLACK)} continue
+  puts "ECO: [$inst getName] setup slack [format %.3f $slack] ns, [$master getName] replaced by $::env(ECO_SIZE_CELL)"
+  replace_cell [$inst getName] $::env(ECO_SIZE_CELL)
+  incr sized_up
+}
+puts "ECO: $sized_up buffers of the slew repair sized up"
+report_worst_slack -max -digits 3
+
 # Hold with a wider margin than the flow's: sign-off read an SRAM data pin 66 ps worse than this
 # session did after the first ECO (-0.0165 ns against +0.050 ns).
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
