@@ -33,7 +33,11 @@ set before [llength [$block getFills]]
 if {$before > 0} {
   puts "FILL: the source has $before fill shapes"
 }
-density_fill -rules $::env(FILL_RULES)
+# Fill the whole die, the 10 um margin around the core included, up to each layer's space_to_outline
+set die_box [$block getDieArea]
+set dbu_fill [$block getDbUnitsPerMicron]
+density_fill -rules $::env(FILL_RULES) -area [list [expr {double([$die_box xMin]) / $dbu_fill}] [expr {double([$die_box yMin]) / $dbu_fill}] \
+  [expr {double([$die_box xMax]) / $dbu_fill}] [expr {double([$die_box yMax]) / $dbu_fill}]]
 odb::dbNet_destroy $keepout
 if {[$block findNet fill_keepout] ne "NULL" && [$block findNet fill_keepout] ne ""} {
   puts "FILL: ERROR the net fill_keepout is still in the block"
