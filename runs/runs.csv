@@ -73,3 +73,11 @@ release-1.3 A1,2026-12-25,b1c5629 clean checkout,same make signoff,0.0377,0.000,
 release-a0-1.3,2026-12-25,b1c5629 clean checkout build,signoff run --release of A0 (-j 4),0.0376,0.000,0.063,0,0,955135,SIGNOFF PASS vauxite with 30 checks; record 17 of 17
 release-a1-1.3,2026-12-26,b1c5629 clean checkout build,signoff run --release of A1 (-j 8),0.0377,0.000,0.063,0,0,955135,SIGNOFF PASS vauxite_a1 with 31 checks; record 17 of 17
 ci-trial-e912975,2026-12-26,e912975 clean clone,bash .ci/run with an empty HOME,,,,,,,8 passed 0 failed
+release-1.4-first,2026-12-26,afe9fbe clean checkout,make signoff (8 threads) stopped in the fill stage,-0.1993,-0.199,,0,0,,"ECO left u_eq.g_feedback[7].u_lane.product[23] at -0.199 ns as extracted (+0.004 ns before it): the slew repair's two sg13g2_buf_1 on a 117 fF wire; stopped (runs/trellis_a53.rst)"
+release-1.4-first-4t,2026-12-26,afe9fbe clean checkout,make signoff NUM_CORES=4 stopped in the ECO,,,,,,,"same figures as release-1.4-first through the ECO's start (+0.004 / -0.040 ns before it, -0.054 ns after the slew repair); stopped"
+fix-2,2026-12-26,release-1.4-first's build with 289c60f,make signoff from the ECO (8 threads),0.0221,0.000,,0,0,,"ECO sized the two buffers up to sg13g2_buf_8; worst setup before fill +0.0221 ns (func, slow); fill stage FAIL: Metal1 34.95%, Metal2 33.95%"
+release-1.4-second,2026-12-26,289c60f clean checkout,make signoff (8 threads) stopped in the ECO,,,,,,,stopped once fix-2 showed that its fill stage would fail the density rules
+ft1,2026-12-26,fix-2's ECO database,fill trial: Metal1 at 0.42 um with protection,,,,,,,"Metal1 36.98%, Metal2 33.95%, Metal3 36.75%, Metal4 35.12%, Metal5 45.98%; M2.j FAIL"
+ft2,2026-12-26,fix-2's ECO database,fill trial: ft1 and strong corridor 2.0 um,,,,,,,"Metal1 37.31%, Metal2 34.55%, Metal3 37.36%, Metal4 35.86%, Metal5 47.15%; M2.j FAIL"
+ft3,2026-12-26,fix-2's ECO database,fill trial: ft1 and protection below 0.6 ns,,,,,,,"7802 nets by slack (11736 at 0.8 ns); Metal1 37.14%, Metal2 34.62%, Metal3 37.48%, Metal4 36.34%, Metal5 46.23%; M2.j FAIL"
+ft4,2026-12-26,fix-2's ECO database,fill trial: ft1 and the whole die filled,,,,,,,"Metal1 38.65%, Metal2 35.92%, Metal3 38.89%, Metal4 36.74%, Metal5 47.61%, TopMetal1 42.43%; PASS; taken (13f8ec7)"

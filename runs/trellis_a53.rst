@@ -84,4 +84,71 @@ Layout
 
 The RTL of A0 changed, so both revisions were laid out again from
 synthesis: A0 by the whole flow, and A1 by the same metal-only ECO on the new
-A0 database (runs/signoff_release_1_4.rst).
+A0 database (runs/signoff_release_1_4.rst). Two stages needed a change on
+the new layout; the runs are rows of runs/runs.csv.
+
+Routed-block ECO (run release-1.4-first, clean checkout of afe9fbe, stopped).
+The ECO started at +0.004 ns of setup slack (slow corner, extraction spread by
+1.12) and left one endpoint at -0.199 ns as extracted:
+``u_eq.g_feedback[7].u_lane.product[23]``, from ``tap_coef[5]``. Before the
+ECO its last stage, an ``sg13g2_nor2_2``, drove 117 fF of wire at a rising
+slew of 0.761 ns, over the 0.50 ns data-path limit, with +0.089 ns of slack.
+The ECO's slew repair mended the slew with two ``sg13g2_buf_1`` along the wire
+(0.57 ns of stage delay), which the ECO session estimated at -0.054 ns. On
+the same wires, ``sg13g2_buf_2`` read -0.043 ns, ``sg13g2_buf_4`` +0.061 ns
+and ``sg13g2_buf_8`` +0.096 ns. The other 39 buffers of the slew repair had
+more than 0.3 ns. Commit 289c60f sizes every buffer of the slew repair on a
+path below 0.3 ns (in the session) up to ``sg13g2_buf_8``. On the same
+routed database (working build fix-2), the ECO sized these two and left the
+block at +0.0221 ns before fill, at ``u_eq.g_feedforward[2].u_lane.lane_sum[27]``,
+which had the same slack before the change.
+
+Metal fill (working build fix-2). With the release 1.3 fill rules, the new
+layout's fill stage failed the kit's density rules: Metal1 34.95% and Metal2
+33.95% (release 1.3: 35.88 and 35.14%). The fill protected 11,736 nets by
+setup slack (1,573 of them strong) and 1,814 clock nets. Fill trials on the
+same ECO database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - Metal1
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - ft1
+     - Metal1 at the kit's 0.42 um spacing, protected nets at 1.0 um and no fill over them
+     - 36.98%
+     - 33.95%
+     - 36.75%
+     - 35.12%
+     - 45.98%
+   * - ft2
+     - ft1, strong corridor 2.0 um in place of 3.0 um
+     - 37.31%
+     - 34.55%
+     - 37.36%
+     - 35.86%
+     - 47.15%
+   * - ft3
+     - ft1, protection below 0.6 ns in place of 0.8 ns (7,802 nets by slack)
+     - 37.14%
+     - 34.62%
+     - 37.48%
+     - 36.34%
+     - 46.23%
+   * - ft4
+     - ft1, the whole die filled, its 10 um margin around the core included
+     - 38.65%
+     - 35.92%
+     - 38.89%
+     - 36.74%
+     - 47.61%
+
+ft2 and ft3 weaken the protection whose derivation is in ``flow/fill.json``
+and still failed Metal2. ft4 keeps the protection, fills the margin that
+release 1.3 left empty (2.5% of the die) and passes every rule on the block's
+layers (TopMetal1 42.43%). Commit 13f8ec7 takes ft4.
