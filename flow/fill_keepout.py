@@ -7,7 +7,8 @@
 # protected_space from the protected nets. On such a layer it also draws the shapes of the protected nets on the
 # routing layers directly above and below, widened by protected_space_adjacent less space_to_non_fill, so that
 # no fill lies over or under a protected wire. The strong nets (flow/fill_nets.tcl) keep strong_space from fill
-# on every layer of the settings' "strong_layers", wherever their shapes lie. flow/metal_fill.tcl takes the net out again after the fill.
+# on every layer of the settings' "strong_layers", wherever their shapes lie, and every port's pin keeps "pin_space".
+# flow/metal_fill.tcl takes the net out again after the fill.
 # Writes FILL_KEEPOUT_DB. A protected net that is not in the block fails the step, except with
 # FILL_NETS_OTHER_REVISION=1 (revision A1, which takes A0's list), where such nets are listed.
 import json
@@ -139,6 +140,27 @@ def main():
                             add(layer, x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
                 else:
                     add(shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+    # The ports: density_fill does not keep its space from the pins' own shapes, and at the die edge it
+    # shorted neighbouring pins. Each pin keeps protect.pin_space from fill on its layer.
+    pin_space = protect["pin_space"]
+    space_of = {layer["name"]: layer["non-opc"]["space_to_non_fill"] for layer in rules["layers"].values()}
+    pins = 0
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer()
+                if layer is None or layer.getName() not in space_of:
+                    continue
+                grow = int(round((pin_space - space_of[layer.getName()]) * dbu))
+                if grow < 0:
+                    fail(f"{layer.getName()}: pin_space is below space_to_non_fill")
+                odb.dbSBox_create(swire, layer, box.xMin() - grow, box.yMin() - grow, box.xMax() + grow,
+                                  box.yMax() + grow, "NONE")
+                counts[layer.getName()] = counts.get(layer.getName(), 0) + 1
+                pins += 1
+    print(f"Fill keep-out: {pins} pin shapes of {len(block.getBTerms())} ports")
+    if pins == 0:
+        fail("no pin shape on a filled layer")
     if missing and os.environ.get("FILL_NETS_OTHER_REVISION") == "1":
         print(f"Fill keep-out: {len(missing)} protected nets of the list are not in this revision: " + " ".join(missing))
     elif missing:
