@@ -7,7 +7,8 @@
 # protected_space from the protected nets. On such a layer it also draws the shapes of the protected nets on the
 # routing layers directly above and below, widened by protected_space_adjacent less space_to_non_fill, so that
 # no fill lies over or under a protected wire. The strong nets (flow/fill_nets.tcl) keep strong_space from fill
-# on every layer of the settings' "strong_layers", wherever their shapes lie, and every port's pin keeps "pin_space".
+# on every layer of the settings' "strong_layers", wherever their shapes lie, and every port's pin keeps "pin_space"
+# (or the layer's own space_to_non_fill where that is wider).
 # flow/metal_fill.tcl takes the net out again after the fill.
 # Writes FILL_KEEPOUT_DB. A protected net that is not in the block fails the step, except with
 # FILL_NETS_OTHER_REVISION=1 (revision A1, which takes A0's list), where such nets are listed.
@@ -151,9 +152,8 @@ def main():
                 layer = box.getTechLayer()
                 if layer is None or layer.getName() not in space_of:
                     continue
-                grow = int(round((pin_space - space_of[layer.getName()]) * dbu))
-                if grow < 0:
-                    fail(f"{layer.getName()}: pin_space is below space_to_non_fill")
+                # A layer whose own space from other shapes is wider (TopMetal1, the supply pins) keeps that
+                grow = max(0, int(round((pin_space - space_of[layer.getName()]) * dbu)))
                 odb.dbSBox_create(swire, layer, box.xMin() - grow, box.yMin() - grow, box.xMax() + grow,
                                   box.yMax() + grow, "NONE")
                 counts[layer.getName()] = counts.get(layer.getName(), 0) + 1
