@@ -81,3 +81,7 @@ ft1,2026-12-26,fix-2's ECO database,fill trial: Metal1 at 0.42 um with protectio
 ft2,2026-12-26,fix-2's ECO database,fill trial: ft1 and strong corridor 2.0 um,,,,,,,"Metal1 37.31%, Metal2 34.55%, Metal3 37.36%, Metal4 35.86%, Metal5 47.15%; M2.j FAIL"
 ft3,2026-12-26,fix-2's ECO database,fill trial: ft1 and protection below 0.6 ns,,,,,,,"7802 nets by slack (11736 at 0.8 ns); Metal1 37.14%, Metal2 34.62%, Metal3 37.48%, Metal4 36.34%, Metal5 46.23%; M2.j FAIL"
 ft4,2026-12-26,fix-2's ECO database,fill trial: ft1 and the whole die filled,,,,,,,"Metal1 38.65%, Metal2 35.92%, Metal3 38.89%, Metal4 36.74%, Metal5 47.61%, TopMetal1 42.43%; PASS; taken (13f8ec7)"
+fix-2 ft4,2026-12-26,fix-2's build with 13f8ec7,make signoff from the fill stage (8 threads) stopped in A0's sign-off,,,,,,,"density PASS (Metal1 38.65%, Metal2 35.92%); sign-off routing FAIL: 8 shorts of fill to s_axi_wdata pins on Metal2 at the north edge; lvs FAIL: 2 pin-to-pin shorts; every other check of A0 that had ended passed"
+release-1.4-third,2026-12-26,13f8ec7 clean checkout,make signoff (8 threads) stopped in detailed routing,,,,,,,stopped once fix-2 showed the pin shorts of the filled margin
+fix-2 pins,2026-12-26,fix-2's build with 77c16f4,make signoff from the fill stage,,,,,,,"fill keep-out stopped: TopMetal1 (supply pins) pin_space below its 4.0 um space_to_non_fill"
+release-1.4-fourth,2026-12-26,77c16f4 clean checkout,make signoff (8 threads) stopped in synthesis,,,,,,,stopped once fix-2 showed that its fill keep-out would stop

@@ -152,3 +152,15 @@ ft2 and ft3 weaken the protection whose derivation is in ``flow/fill.json``
 and still failed Metal2. ft4 keeps the protection, fills the margin that
 release 1.3 left empty (2.5% of the die) and passes every rule on the block's
 layers (TopMetal1 42.43%). Commit 13f8ec7 takes ft4.
+
+Sign-off of fix-2 with ft4 then failed routing (8 shorts of fill to the
+AXI pins ``s_axi_wdata[14]`` to ``[31]`` on Metal2 at the north edge, y =
+1288.3 to 1288.5 um) and lvs (2 pin-to-pin shorts through that fill):
+density_fill keeps no space from the ports' own pin shapes, which lie in
+the margin. Commit 77c16f4 draws every pin into the fill's keep-out, so that
+fill keeps 1.0 um from it on its layer. A clean run of 13f8ec7 (run
+release-1.4-third) was stopped in detailed routing for that reason. On
+fix-2, the keep-out of 77c16f4 stopped at the supply pins on TopMetal1,
+whose fill keeps 4.0 um from every shape, more than the pins' 1.0 um;
+commit 0b68225 keeps the wider space there, and the clean run of 77c16f4
+(release-1.4-fourth) was stopped in synthesis.
