@@ -12,12 +12,39 @@ Drive ``clk`` at 139.91 MHz, locked to 13 times the symbol rate. Drive
 ``axi_clk`` from a divider by 2 of the same clock, so that it rises with every
 second ``clk`` edge. The block times every path between the two clocks in one
 core period and balances its two trees to within 150 ps at the slow corner.
-At that corner both trees reach the registers about 2.05 ns after the pins
-(``clk`` 2.053 ns, ``axi_clk`` 2.014 ns in release 1.2), and the constraints
+At that corner both trees reach the registers about 2.00 ns after the pins
+(``clk`` 2.011 ns, ``axi_clk`` 1.989 ns in release 1.4), and the constraints
 limit the slew on every clock path to 0.30 ns, the pins included.
-The chip's clock trees must therefore reach the two ports with the same phase
-relation as the block's constraints assume (``axi_clk`` generated from
-``clk`` at its own port). No synchronizer sits between the two domains.
+
+The constraints take each ``axi_clk`` edge to reach its pin together with the
+``clk`` edge that it comes from. No synchronizer sits between the two domains,
+so the chip must deliver ``axi_clk`` within this window around that edge (a
+negative figure is an earlier ``axi_clk`` edge). It comes from the worst setup
+and hold slack of the paths between the two clocks at each corner, with the
+constraints' uncertainty and derates, in a flat timing run of the release 1.4
+package's netlist and SPEF with its functional constraints (``make
+clock-window``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``axi_clk`` at its pin, against ``clk``
+     - bound by
+   * - slow
+     - -0.619 to +0.603 ns
+     - hold of ``axi_clk`` to ``clk`` (early), hold of ``clk`` to ``axi_clk`` (late)
+   * - typical
+     - -0.353 to +0.361 ns
+     - the same
+   * - fast
+     - -0.205 to +0.204 ns
+     - the same
+
+Over all three corners that is -0.205 to +0.204 ns. The Liberty views of the package hold
+only the ports' arcs, so a chip timed with them never checks the paths
+between the two clocks; only a flat timing run with the block's netlist and
+SPEF does.
 
 ``rst_n`` and ``axi_rst_n`` can be asserted at any time. Each passes a
 two-flop synchronizer in its own domain, and both clocks must run while a
@@ -137,20 +164,20 @@ revision 0.1.4 (``libs.ref/sg13g2_stdcell/lib`` in the kit), at
 ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, with the
 kit's SRAM views. The timing models and parasitics of the hand-off packages
 come from the same files. If your flow still reads revision 0.1.3, the copy
-that the flow platform ships, the final layouts of release 1.3 keep
-positive slack with it too. As extracted, revision 0.1.3 gives setup slack
-of +0.329 ns (func) and +2.799 ns (shift) in A0 and +0.329 and +2.656 ns in
-A1 at the slow corner, and hold slack of at least +0.256 ns at the slow and
-+0.073 ns at the fast corner in both revisions and modes (``make
-fill-timing`` with ``STDCELL_LIB_DIR`` set to the platform's folder, run
-release-1.3; runs/fill_timing_1_3).
+that the flow platform ships, the final A0 layout of release 1.4 keeps
+positive slack with it too. As extracted, revision 0.1.3 gives A0 setup
+slack of +0.264 ns (func) and +2.266 ns (shift) at the slow corner, and hold
+slack of at least +0.284 ns at the slow and +0.094 ns at the fast corner in
+both modes
+(``make fill-timing`` with ``STDCELL_LIB_DIR`` set to the platform's folder,
+run release-1.4; runs/fill_timing_1_4).
 
 Crosstalk delay and noise were not analysed, neither by the flow nor by
 sign-off. Both time the coupling capacitance of the extraction as if it were
 grounded. In sign-off's slow-corner extraction of the final A0 layout
-(run release-1.3), coupling is 132.7 pF of the 398.9 pF of signal wire
-capacitance (33.3%), as ``scripts/spef_coupling.py`` counts it; in A1's,
-134.3 pF of 402.6 pF (33.4%). Run your crosstalk analysis on the chip with
+(run release-1.4), coupling is 133.9 pF of the 398.6 pF of signal wire
+capacitance (33.6%), as ``scripts/spef_coupling.py`` counts it.
+Run your crosstalk analysis on the chip with
 the block's parasitics; the block's setup margin at the slow corner is given
 in the README of each release.
 
@@ -174,10 +201,10 @@ The block's GDS carries metal fill on Metal1 to Metal5 and TopMetal1
 with the settings in ``flow/fill.json``, whose ``reason`` entries give the
 source of each figure. The fill is timing-aware:
 
-- Metal2 to Metal5 fill at the kit's own spacing, 0.42 um from
+- Metal1 to Metal5 fill at the kit's own spacing, 0.42 um from
   wires, pins, obstructions and other fill, with shapes from 5.0 um down to
   the kit's minimum width of 1.0 um (Metal4 and Metal5 keep 1.2 um between
-  fill shapes).
+  fill shapes; Metal1's shapes are 1.2 um high, or 1.0 um).
 - The protected nets keep 1.0 um from fill on their own layer, and no fill
   lies over or under them on the next routing layer (their shapes, 0.42 um
   wider on each side, keep it out). The fill stage chooses them on the
@@ -188,12 +215,11 @@ source of each figure. The fill is timing-aware:
   in ``build/flow/results/ihp-sg13g2/vauxite/eco/`` (``.../a1/`` for A1).
   A1 protects A0's nets and, by the same rule, the nets that its own timing
   before fill selects, among them those of its change.
-- Metal5 fills as Metal4 since release 1.2, with the same protection.
-- Metal1 and TopMetal1 keep the release 1.0 rules: 1.0 um from every shape
-  (TopMetal1 4.0 um).
+- TopMetal1 keeps 4.0 um from every shape.
 
-Fill stays inside the core area, 10 um inside the die edge. The SRAMs'
-obstructions get no fill. You must not add fill inside the block's outline,
+Fill covers the whole die up to 1.0 um from its edge (TopMetal1 3.0 um),
+the 10 um margin around the core included, and keeps 1.0 um from every pin
+on the pin's layer. The SRAMs' obstructions get no fill. You must not add fill inside the block's outline,
 because its LEF obstructs those layers. TopMetal2 fill and all Activ and
 GatPoly fill are yours to draw.
 
@@ -209,7 +235,8 @@ base-layer rules too, which only the chip can meet.
 
 The deck gave these global densities on the A0 GDS; A1's figures are in
 the README, and the lowest 800 um window of each layer of release 1.1 in the
-run record of the release 1.1 fill:
+run record of the release 1.1 fill. Since release 1.4 the 10 um die margin is
+filled and Metal1 fills at 0.42 um:
 
 .. list-table::
    :header-rows: 1
@@ -220,53 +247,61 @@ run record of the release 1.1 fill:
      - release 1.0 fill
      - release 1.1 fill
      - release 1.2 fill
+     - release 1.4 fill
    * - Metal1
      - 35 to 60%
      - 26.4%
      - 36.5%
      - 36.4%
      - 35.8%
+     - 38.65%
    * - Metal2
      - 35 to 60%
      - 12.3%
      - 24.5%
      - 36.0%
      - 35.4%
+     - 35.92%
    * - Metal3
      - 35 to 60%
      - 15.5%
      - 26.5%
      - 38.4%
      - 37.8%
+     - 38.89%
    * - Metal4
      - 35 to 60%
      - 10.0%
      - 32.6%
      - 37.9%
      - 36.6%
+     - 36.74%
    * - Metal5
      - 35 to 60%
      - 5.3%
      - 36.2%
      - 35.3%
      - 47.5%
+     - 47.61%
    * - TopMetal1
      - 25 to 70%
      - 5.8%
      - 41.3%
      - 41.3%
      - 41.3%
+     - 42.43%
    * - Activ
      - 35 to 55%
      - 34.5%
      - 34.5%
      - 34.5%
      - 33.9%
+     - 34.0%
 
 Every global and window rule on Metal1 to Metal5 and TopMetal1 passes in
 both revisions, so the chip's density plan needs no share from the block on
-those layers. Metal2 passes by little (A0 35.4% against 35%). Activ (33.9% in
-release 1.2, with fewer clock buffers; AFil.g) and TopMetal2 (0%, TM2.c)
+those layers. Metal2 passes by little (A0 35.92% against 35%). Activ (34.0% in
+release 1.4; AFil.g) and TopMetal2 (0%, TM2.c)
 break the kit's rules in the block's GDS and are left to the chip: TopMetal2
 fill over the block, and Activ and GatPoly fill, which the block does not
 draw.
@@ -274,10 +309,9 @@ draw.
 Fill couples to the wires. Neither sign-off's extraction nor the flow's
 reads fill, so ``make fill-timing`` draws every fill shape as a grounded wire
 and extracts again, which bounds the fill's effect from above. With the
-release 1.2 fill so drawn, setup at the slow corner and hold at the slow and
-fast corners stay non-negative in both modes and both revisions, A0's worst
-setup path with +0.002 ns (release record of release 1.2). The floating fill
-itself was not extracted.
+release 1.4 fill so drawn, setup at the slow corner and hold at the slow and
+fast corners stay non-negative in both modes in A0, whose worst setup path
+keeps +0.0103 ns (release record of release 1.4). The floating fill itself was not extracted.
 
 Pins
 ----

@@ -669,7 +669,7 @@ the leaf that clocks most of those registers within 150 um is full, the pins
 get a leaf buffer of their own (``sg13g2_buf_4``) beside the macro, fed from
 the net above that leaf. The SRAM inputs need up to 0.98 ns of hold at the
 slow corner, far more than a register's clock-to-output, so the timing repair
-after the tree adds hold buffers in front of them. The 71 spare flops are placed before the tree is built,
+after the tree adds hold buffers in front of them. The 150 spare flops, one in each spare group, are placed before the tree is built,
 so they are clustered onto leaves like any other register and stay in their
 scan chains.
 
