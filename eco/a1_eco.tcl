@@ -177,7 +177,8 @@ puts "A1: [llength $spares] free spare cells"
 # An a21oi or nor2 whose other inputs stay tied low serves as an inverter where no inv_1 is near.
 set choices [dict create \
   inv   {{sg13g2_inv_1 A Y 0} {sg13g2_a21oi_1 B1 Y 15} {sg13g2_nor2_1 A Y 15}} \
-  relay {{sg13g2_inv_1 A Y 0}} \
+  relay {{sg13g2_inv_1 A Y 0} {sg13g2_mux2_1 A0 X 20}} \
+  turn  {{sg13g2_inv_1 A Y 0}} \
   nand2 {{sg13g2_nand2_1 {A B} Y 0}} \
   nor2  {{sg13g2_nor2_1 {A B} Y 0}} \
   xor2  {{sg13g2_xor2_1 {A B} X 0}} \
@@ -275,10 +276,12 @@ source $::env(FLOW_DIR)/fastroute.tcl
 source $::env(FLOW_DIR)/global_route_pre.tcl
 global_route -start_incremental
 
-# A connection longer than the relay span passes spare inverters on its way, one at each waypoint, so that the
-# old cells and the spares drive no more than a span of wire each (the 0.50 ns data-path slew limit of release
-# 1.3 broke on the taps of the threshold copies, 560 um from the mapper's registers). A relay is always an inv_1:
-# an a21oi or nor2 standing in for one drove 150 um of wire at up to 0.81 ns of slew.
+# A connection longer than the relay span passes spare relay cells on its way, so that the old cells and the
+# spares drive no more than a span of wire each (the 0.50 ns data-path slew limit of release 1.3 broke on the
+# taps of the threshold copies, 560 um from the mapper's registers). A relay is the free inv_1 nearest its
+# waypoint, or a mux2_1 with its select tied low (a buffer) where that is 20 um nearer: on the A/53 layout the
+# inv_1 near the saturation tree ran out, and hops of up to 484 um broke the slew limit (0.73 ns). An a21oi or
+# nor2 standing in for an inverter drove 150 um of wire at up to 0.81 ns of slew.
 set relay_span $::env(A1_RELAY_SPAN)
 set relay_count 0
 
@@ -289,7 +292,7 @@ proc gap {a b} {
 }
 
 proc relay {name high target} {
-  global point relay_span relay_count
+  global point relay_span relay_count cell_of
   lassign [dict get $point $name] x0 y0
   lassign [dict get $point $target] x1 y1
   set hops [expr {int(ceil([gap $name $target] / $relay_span)) - 1}]
@@ -298,7 +301,10 @@ proc relay {name high target} {
     dict set point waypoint$relay_count [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
     build relay$relay_count relay [list $name] [list waypoint$relay_count]
     set name relay$relay_count
-    set high [expr {!$high}]
+    # An inverter turns the sense over; a mux2 with its select tied low passes A0 as it is
+    if {[[[dict get $cell_of $name] getMaster] getName] eq "sg13g2_inv_1"} {
+      set high [expr {!$high}]
+    }
     incr relay_count
   }
   return [list $name $high]
@@ -309,7 +315,7 @@ proc relay_same {name target} {
   global relay_count
   lassign [relay $name 1 $target] name high
   if {!$high} {
-    build relay$relay_count relay [list $name] [list $name]
+    build relay$relay_count turn [list $name] [list $name]
     set name relay$relay_count
     incr relay_count
   }
