@@ -85,3 +85,10 @@ fix-2 ft4,2026-12-26,fix-2's build with 13f8ec7,make signoff from the fill stage
 release-1.4-third,2026-12-26,13f8ec7 clean checkout,make signoff (8 threads) stopped in detailed routing,,,,,,,stopped once fix-2 showed the pin shorts of the filled margin
 fix-2 pins,2026-12-26,fix-2's build with 77c16f4,make signoff from the fill stage,,,,,,,"fill keep-out stopped: TopMetal1 (supply pins) pin_space below its 4.0 um space_to_non_fill"
 release-1.4-fourth,2026-12-26,77c16f4 clean checkout,make signoff (8 threads) stopped in synthesis,,,,,,,stopped once fix-2 showed that its fill keep-out would stop
+a1-bench-a53,2026-12-26,afe9fbe working tree,make a1-bench,,,,,,,BENCH PASS on every run with the A/53 cases (A1 RTL)
+release-1.4,2026-12-26,0b68225 clean checkout,make signoff SIGNOFF_FLAGS=--record (8 threads) stopped at A1's ECO,0.0221,0.000,0.087,0,0,950769,"SIGNOFF PASS vauxite (29 checks, record written); clock 13.20 mW, total 61.17 mW; density PASS (Metal2 35.92%); fill-timing grounded +0.0103 ns; A0 read-back PASS; targets, clock-slew, scan-shift PASS; clock-window -0.205 to +0.204 ns"
+a1-0b68225,2026-12-26,fix-2's build with 0b68225,make a1-eco and signoff run of A1 (stopped in DRC),,,,,,,"slack PASS; frozen 9/9; layer compare 14 layers PASS; electrical FAIL 15 pins (0.727 ns); antenna FAIL 1 net (208)"
+a1-greedy,2026-12-26,fix-2's build,make a1-eco with greedy relays (stopped),,,,,,,hops up to 398 um
+a1-path,2026-12-26,fix-2's build,make a1-eco with shortest-path relays and signoff electrical/antenna/slack,-3.4498,,,,,,"setup FAIL on the saturation path; electrical FAIL"
+a1-mux2,2026-12-26,fix-2's build with 8a6adb2,make a1-eco and signoff electrical/antenna/slack of A1,0.0180,,0.087,,,,"electrical FAIL 6 pins (0.577 ns); antenna FAIL 1 net (209); A1 not signed off"
+ci-trial-ab5e70b,2026-12-26,ab5e70b clean clone,bash .ci/run with an empty HOME,,,,,,,8 passed 0 failed (790 s)

@@ -1,19 +1,19 @@
 name,figure,value
 vauxite,bench_cycles_per_ksymbol,13000
 vauxite,bench_latency_symbols,290
-vauxite,cell_area_um2,955135
-vauxite,core_area_um2,2.56502e+06
-vauxite,die_area_um2,2.63694e+06
-vauxite,excepted_endpoints,14603
+vauxite,cell_area_um2,950769
+vauxite,core_area_um2,2.56623e+06
+vauxite,die_area_um2,2.63818e+06
+vauxite,excepted_endpoints,14585
 vauxite,exceptions,10
-vauxite,hold_slack_ns,0.06322
+vauxite,hold_slack_ns,0.087337
 vauxite,max_delays_ns,32
 vauxite,period_ns,7.147
-vauxite,power_mw,60.9005
-vauxite,setup_slack_ns,0.037559
-vauxite,synth_cells,88453
-vauxite,timed_endpoints,43021
-vauxite,wire_length_um,2.47183e+06
+vauxite,power_mw,61.1691
+vauxite,setup_slack_ns,0.022101
+vauxite,synth_cells,88552
+vauxite,timed_endpoints,42979
+vauxite,wire_length_um,2.46e+06
 vauxite_a1,bench_cycles_per_ksymbol,13000
 vauxite_a1,bench_latency_symbols,290
 vauxite_a1,cell_area_um2,955135

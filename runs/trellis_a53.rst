@@ -164,3 +164,44 @@ fix-2, the keep-out of 77c16f4 stopped at the supply pins on TopMetal1,
 whose fill keeps 4.0 um from every shape, more than the pins' 1.0 um;
 commit 0b68225 keeps the wider space there, and the clean run of 77c16f4
 (release-1.4-fourth) was stopped in synthesis.
+
+Revision A1
+-----------
+
+A1's RTL bench passed with the A/53 cases (``make a1-bench`` at afe9fbe).
+A1's metal-only ECO was tried on the new A0 database of the working build
+fix-2, which equals the release build's A0 (same densities, slack and
+clock figures). Each trial ran ``make a1-eco`` and then sign-off's
+electrical, antenna and slack checks on A1 (the first one the whole
+``signoff run``, stopped in its DRC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - relays
+     - spare cells
+     - result
+   * - a1-0b68225
+     - the script of release 1.3: the free inv_1 nearest each waypoint, waypoints every 150 um along the straight line
+     - 123 from 49 groups
+     - slack PASS, frozen PASS (9 of 9), layer comparison PASS (14 metal, via and fill layers); electrical FAIL, 15 pins over 0.50 ns on 7 nets (worst 0.727 ns, a hop of 484 um where the inv_1 near the saturation tree had run out); antenna FAIL, one net (ratio 208 on Metal4)
+   * - a1-greedy
+     - each hop to the free inv_1 within 150 um nearest the target
+     - 155 from 61 groups
+     - stopped before sign-off: hops of up to 398 um remained
+   * - a1-path
+     - shortest chain over the free inv_1 and mux2_1 with every hop within 150 um
+     - 167 from 60 groups
+     - slack FAIL, -3.45 ns on the saturation path (the chains ran long around the macros); electrical FAIL
+   * - a1-mux2 (commit 8a6adb2)
+     - as a1-0b68225, with a spare mux2_1 (select tied low) where it is 20 um nearer a waypoint than any free inv_1
+     - 122 from 41 groups
+     - slack PASS (+0.018 ns); electrical FAIL, 6 pins over on 3 nets (worst 0.577 ns: ``select_zero``, a nor2_1, driving 143 um to ``read_data_n``); antenna FAIL, one net (ratio 209 on Metal4, a relay hop of 270 um)
+
+The spare groups stand on a grid clear of the macros, two inv_1 and one
+mux2_1 to a group, so the change's long connections across the die find no
+relay cell in places, and some gates of the change sit up to 143 um apart.
+A1 is not signed off on the release 1.4 layout. What was not tried: relays
+on the gate-to-gate wires of the change below the relay span, and placing
+the read data's gates by the spare cells rather than by the register.

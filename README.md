@@ -5,7 +5,7 @@ decoder of a mobile ATSC demodulator, in IHP SG13G2. It aligns two antenna
 branches on segment sync, sums two 24-tap fractionally spaced feed-forward
 filters, subtracts a 64-tap decision feedback filter fed by the equalizer's
 soft means and by the posterior means of twelve interleaved 4-state trellis
-decoders, and hands two decoded bits per symbol to the back end, 290 symbols
+decoders of the ATSC A/53 code, and hands two decoded bits per symbol to the back end, 290 symbols
 after the equalizer output. It runs on one 139.91 MHz core clock, one symbol
 per 13 cycles, with a 32-bit AXI4-Lite register file on the divided clock.
 The block is closed flat with six SRAM macros and spare cells, and respun
@@ -16,44 +16,47 @@ metal-only as revision A1, which adds two changes through the spare cells.
 ## Targets and results
 
 Every figure below comes from one `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit b1c5629 with an empty build folder (run
-`release-1.3`, runs/signoff_release_1_3.rst), unless the last column names
-another run. The run rebuilt both revisions from synthesis to GDS with the
-metal fill, and wrote runs/signoff.csv. Timing, power and slew use the kit's
+clean checkout of commit 0b68225 with an empty build folder (run
+`release-1.4`, runs/signoff_release_1_4.rst), unless the last column names
+another run. The run rebuilt revision A0 from synthesis to GDS with the metal fill and
+signed it off; it was stopped at revision A1's ECO, which does not yet meet
+sign-off on this layout (Release 1.4, Open items). A1's figures below are
+from trials of its ECO on the working build fix-2 (runs/trellis_a53.rst,
+Revision A1). Timing, power and slew use the kit's
 standard-cell Liberty, revision 0.1.4, at `slow_1p08V_125C`,
 `typ_1p20V_25C` and `fast_1p32V_m40C`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 7.147 ns, setup uncertainty 0.21 ns | setup slack +0.0376 ns in A0, +0.0377 ns in A1, worst over corners and modes (func mode at the slow corner); shift mode +2.770 ns in A0, +2.556 ns in A1 | release-1.3 |
-| hold, slow and fast corners | 50 ps uncertainty | +0.0632 ns in A0, +0.0632 ns in A1, at the fast corner; at least +0.244 ns (A0) and +0.244 ns (A1) at the slow corner | release-1.3 |
-| data-path slew, every corner and mode | at most 0.50 ns (specification, Clocking, Data-path slew) | sign-off's electrical check passed in both revisions; worst 0.491 ns in A0 and 0.491 ns in A1 at the slow corner in func mode | release-1.3; `make data-slew` on the release build |
-| fill and timing | not extracted by sign-off | with every fill shape taken as a grounded wire (an upper bound of the fill's effect): setup at the slow corner +0.0226 ns in A0 and +0.0230 ns in A1 in func mode (+2.37 and +2.23 ns in shift); hold at least +0.2440 ns at the slow corner and +0.0632 ns at the fast corner in A0 (A1: +0.2440 and +0.0632 ns) | `make fill-timing` of A0 and A1 on the release-1.3 build (runs/fill_timing_1_3) |
-| Liberty 0.1.3 | a chip team still on the platform's revision sees no miss | setup at the slow corner +0.3290 ns (func) and +2.80 ns (shift) in A0, +0.3292 and +2.66 ns in A1; hold at least +0.2559 ns (slow) and +0.0729 ns (fast) in A0, +0.2559 and +0.0729 ns in A1; as extracted, both modes | `make fill-timing STDCELL_LIB_DIR=$FLOW_HOME/platforms/ihp-sg13g2/lib` of A0 and A1 on the release-1.3 build (runs/fill_timing_1_3) |
-| crosstalk | | not analysed: coupling is 132.7 pF of the 398.9 pF of signal wire capacitance (33.3%) in sign-off's slow-corner extraction of A0 | `scripts/spef_coupling.py` on release-1.3 |
-| throughput | one symbol per 13 cycles | 13,000 cycles per 1,000 symbols, both revisions | release-1.3, bench `workload` |
-| latency, equalizer output to decoded bits | at most 297 symbols, equal in both revisions | 290 symbols in A0 and A1 | release-1.3, bench `workload` and `make checks` (latency-equal) |
-| decoded bits | correct after lock | 0 wrong bits in 262,893 decoded outputs of the workload (full field, multipath, 25 dB), in A0 and A1 | release-1.3, bench `workload` |
-| size | about 31,000 cells | 42,722 logic cells at 64 feedback taps (corrected plan: about 43,000); 88,453 cells written by synthesis, single buffers included | release-1.3 (size); runs/first_synthesis.rst |
-| outline | about 1.6:1, 53%; die at most 2,700,000 um2 | 2025.60 x 1266.30 um core, 1.600:1, 53.1%; die 2,636,944 um2 | release-1.3, `make checks` (targets) |
-| clock trees | balanced within 150 ps at the slow corner | clk 1.956 ns, axi_clk 1.990 ns, 35 ps apart | release-1.3, `make checks` (targets) |
-| spare cells | 2 to 3% of cell area, a group within 80 um of every flop | 156 groups, 2.73%, farthest flop 77.9 um | release-1.3, `make checks` (targets) |
-| scan | full scan and clock gating | 7 chains on clk, 1 on axi_clk, all shift clean, equal to the flow's chain report | release-1.3, `make checks` (scan-shift) |
-| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passed | release-1.3 |
-| static IR drop | 3% per rail | 0.09% (1.07 mV) in A0 at 60.9 mW, 0.09% in A1 | release-1.3 |
-| DRC, LVS | clean | 0 DRC violations with the extra rules, LVS match, both revisions, with fill | release-1.3 |
-| Metal1 density | kit: global 35 to 60% (M1.j, M1.k), every 800 um window 25 to 75% (M1Fil.h, M1Fil.k) | A0 35.88%, A1 35.84% | release-1.3, fill stage (the kit's density deck) |
-| Metal2 density | as Metal1 (M2.j, M2.k, M2Fil.h, M2Fil.k) | A0 35.14%, A1 35.06% | release-1.3, fill stage |
-| Metal3 density | as Metal1 (M3.j, M3.k, M3Fil.h, M3Fil.k) | A0 37.64%, A1 37.57% | release-1.3, fill stage |
-| Metal4 density | as Metal1 (M4.j, M4.k, M4Fil.h, M4Fil.k) | A0 36.89%, A1 36.78% | release-1.3, fill stage |
-| Metal5 density | as Metal1 (M5.j, M5.k, M5Fil.h, M5Fil.k) | A0 48.47%, A1 48.29% | release-1.3, fill stage |
-| TopMetal1 density | kit: global 25 to 70% (TM1.c, TM1.d) | A0 41.27%, A1 41.27% | release-1.3, fill stage |
-| A1: metal-only | no cell added, moved or resized; GDS differs only on metal, via and fill | 103 spare cells from 45 groups rewired, 56 of them inverters that relay the long connections, frozen check passed (9 of 9), equivalent to the patched RTL; 14 metal, via and fill layers differ, no base layer | release-1.3 (frozen, equiv, `make checks` layer-compare); runs/a1_eco.rst |
+| core clock, slow corner, 5% OCV | 7.147 ns, setup uncertainty 0.21 ns | setup slack +0.0221 ns in A0, worst over corners and modes (func mode at the slow corner); shift mode +2.233 ns; A1 +0.018 ns (trial) | release-1.4; A1: trial a1-mux2 |
+| hold, slow and fast corners | 50 ps uncertainty | +0.0873 ns in A0 at the fast corner; at least +0.264 ns at the slow corner | release-1.4 |
+| data-path slew, every corner and mode | at most 0.50 ns (specification, Clocking, Data-path slew) | A0: sign-off's electrical check passed. A1: 6 pins over, worst 0.577 ns (open) | release-1.4; A1: trial a1-mux2 |
+| fill and timing | not extracted by sign-off | with every fill shape taken as a grounded wire (an upper bound of the fill's effect): setup at the slow corner +0.0103 ns in func mode (+1.99 ns in shift); hold at least +0.2932 ns at the slow corner and +0.0883 ns at the fast corner, in A0 | `make fill-timing` of A0 on the release-1.4 build (runs/fill_timing_1_4) |
+| `axi_clk` against `clk` at the pins | no synchronizer between the domains | `axi_clk` may arrive from -0.205 to +0.204 ns (fast corner; slow -0.619 to +0.603 ns, typical -0.353 to +0.361 ns), integration notes, Clocks and resets | `make clock-window` on the release-1.4 package of A0 |
+| crosstalk | | not analysed: coupling is 133.9 pF of the 398.6 pF of signal wire capacitance (33.6%) in sign-off's slow-corner extraction of A0 | `scripts/spef_coupling.py` on release-1.4 |
+| throughput | one symbol per 13 cycles | 13,000 cycles per 1,000 symbols | release-1.4, bench `workload`; `make a1-bench` for A1 |
+| latency, equalizer output to decoded bits | at most 297 symbols, equal in both revisions | 290 symbols in A0 and in A1's RTL bench | release-1.4, bench `workload`; `make a1-bench` |
+| decoded bits | the ATSC A/53 trellis code, correct after lock | 0 wrong bits in 262,893 decoded outputs of the workload (full field, multipath, 25 dB); 0 wrong bits in the 828 data symbols of case `a53` (A/53 code, no echo, no noise); in A0, and in A1's RTL bench | release-1.4, bench `workload` and `adapt,case=a53`; `make a1-bench` |
+| size | about 31,000 cells | 42,773 logic cells at 64 feedback taps (corrected plan: about 43,000); 88,552 cells written by synthesis, single buffers included | release-1.4 (size) |
+| outline | about 1.6:1, 53%; die at most 2,700,000 um2 | 2026.56 x 1266.30 um core, 1.600:1, 52.9%; die 2,638,181 um2 | release-1.4, `make targets` |
+| clock trees | balanced within 150 ps at the slow corner | clk 2.011 ns, axi_clk 1.989 ns, 15 ps apart | release-1.4, `make targets` |
+| spare cells | 2 to 3% of cell area, a group within 80 um of every flop | 150 groups, 2.63%, farthest flop 77.5 um | release-1.4, `make targets` |
+| scan | full scan and clock gating | 7 chains on clk, 1 on axi_clk, all shift clean, equal to the flow's chain report | release-1.4, `make scan-shift` |
+| layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passed | release-1.4 |
+| static IR drop | 3% per rail | 0.20% (2.42 mV) in A0 at 61.2 mW, 0.20% in A1 | release-1.4 |
+| DRC, LVS | clean | A0: 0 DRC violations with the extra rules, LVS match, with fill | release-1.4 |
+| Metal1 density | kit: global 35 to 60% (M1.j, M1.k), every 800 um window 25 to 75% (M1Fil.h, M1Fil.k) | A0 38.65%, A1 38.63% (trial) | release-1.4, fill stage (the kit's density deck) |
+| Metal2 density | as Metal1 (M2.j, M2.k, M2Fil.h, M2Fil.k) | A0 35.92%, A1 35.84% (trial) | release-1.4, fill stage |
+| Metal3 density | as Metal1 (M3.j, M3.k, M3Fil.h, M3Fil.k) | A0 38.89%, A1 38.80% (trial) | release-1.4, fill stage |
+| Metal4 density | as Metal1 (M4.j, M4.k, M4Fil.h, M4Fil.k) | A0 36.74%, A1 36.63% (trial) | release-1.4, fill stage |
+| Metal5 density | as Metal1 (M5.j, M5.k, M5Fil.h, M5Fil.k) | A0 47.61%, A1 47.44% (trial) | release-1.4, fill stage |
+| TopMetal1 density | kit: global 25 to 70% (TM1.c, TM1.d) | A0 42.43%, A1 keeps A0's | release-1.4, fill stage |
+| A1: metal-only | no cell added, moved or resized; GDS differs only on metal, via and fill | not signed off on this layout: the best trial uses 122 spare cells from 41 groups and meets setup (+0.018 ns), but leaves 6 pins over the slew limit and one antenna net (ratio 209); an earlier trial with the script of 0b68225 passed frozen (9 of 9) and its layers differed only on metal, via and fill (14 layers) | trials a1-0b68225 and a1-mux2 (runs/trellis_a53.rst) |
 
-Every 800 um window rule on the block's layers passes in both revisions (the
+Every 800 um window rule on the block's layers passes in A0 and in A1's trial (the
 kit's deck lists none). The kit's density rules on TopMetal2, Activ and
 GatPoly belong to the chip, which fills those layers; the block's GDS breaks
-TM2.c (no TopMetal2 fill) and AFil.g, as in release 1.2. The sign-off
+TM2.c (no TopMetal2 fill) and AFil.g, as in release 1.3. The sign-off
 configuration leaves `[decks] density` off for that reason; the fill stage
 judges the block's own layers instead (integration notes, section Metal fill
 and density).
@@ -63,158 +66,178 @@ and density).
 The clock tree is built to the plan of release 1.2 (specification, Clocking,
 Clock tree), unchanged.
 
-| figure | target | release 1.3 | run |
+| figure | target | release 1.4 | run |
 |---|---|---|---|
-| clock power, typical corner, workload | at most 20 mW | A0 13.01 mW, A1 13.02 mW | release-1.3, sign-off power |
-| total power | at most 67 mW | A0 60.90 mW, A1 60.92 mW | release-1.3, sign-off power |
-| `clk` insertion delay, slow corner | | 2.013 ns | release-1.3, sign-off clocks |
-| `axi_clk` insertion delay, slow corner | | 2.008 ns | release-1.3, sign-off clocks |
-| skew within `clk`, slow corner | at most 0.45 ns | 0.385 ns | release-1.3, `make checks` (targets) |
-| skew within `axi_clk`, slow corner | at most 0.05 ns | 0.022 ns | release-1.3, `make checks` (targets) |
-| worst clock-path slew, every tree pin, both corners and modes | at most 0.30 ns | 0.163 ns (`clk`, a clock gate's clock pin, slow corner, both modes); `axi_clk` 0.100 ns; at most 0.105 ns at the fast corner | release-1.3, `make checks` (clock-slew) |
+| clock power, typical corner, workload | at most 20 mW | A0 13.20 mW | release-1.4, sign-off power |
+| total power | at most 67 mW | A0 61.17 mW | release-1.4, sign-off power |
+| `clk` insertion delay, slow corner | | 2.011 ns | release-1.4, sign-off clocks |
+| `axi_clk` insertion delay, slow corner | | 1.989 ns | release-1.4, sign-off clocks |
+| skew within `clk`, slow corner | at most 0.45 ns | 0.342 ns | release-1.4, `make targets` |
+| skew within `axi_clk`, slow corner | at most 0.05 ns | 0.013 ns | release-1.4, `make targets` |
+| worst clock-path slew, every tree pin, both corners and modes | at most 0.30 ns | 0.228 ns (`clk`, u_decoder.u_soft_input_0.u_macro/A_CLK, slow corner, both modes) | release-1.4, `make clock-slew` |
 
 ### Before and after
 
-Release 1.2 as signed off (Liberty 0.1.3, run release-1.2), the same layout
-timed with the kit's Liberty 0.1.4 (sign-off's timing and power checks, run
-lib014-rel12), and release 1.3 (run release-1.3). Figures are A0's; the
-release 1.2 layout's A1 read -0.2208 ns setup and +0.0665 ns hold with
-0.1.4 (lib014-rel12). Slack is sign-off's worst at each corner and mode, in
-ns.
+Release 1.3 (run release-1.3) and release 1.4 (run release-1.4), A0's
+figures; slack is sign-off's worst at each corner and mode, in ns. The RTL
+differs only in the decoder's trellis code; the layout is new.
 
-| figure | release 1.2, Liberty 0.1.3 | release 1.2, Liberty 0.1.4 | release 1.3, Liberty 0.1.4 |
-|---|---|---|---|
-| setup, slow, func | +0.0108 | -0.2209 (121 endpoints, -3.75 ns in all) | +0.0376 |
-| setup, slow, shift | +2.854 | +2.808 | +2.770 |
-| setup, typical, func / shift | +2.663 / +4.470 | +2.488 / +4.441 | +2.613 / +4.408 |
-| setup, fast, func / shift | +3.399 / +5.391 | +3.376 / +5.367 | +3.339 / +5.353 |
-| hold, slow, func / shift | +0.291 / +0.291 | +0.256 / +0.257 | +0.244 / +0.244 |
-| hold, typical, func / shift | +0.163 / +0.163 | +0.148 / +0.148 | +0.142 / +0.142 |
-| hold, fast, func / shift | +0.077 / +0.077 | +0.066 / +0.066 | +0.0632 / +0.0632 |
-| total power, mW | 59.40 | 60.40 | 60.90 |
-| clock power, mW | 13.36 | 13.60 | 13.01 |
-| cell area, um2 | 925,498 | 925,498 (same layout) | 955,135 |
-| utilization | 51.9% | 51.9% | 53.1% |
-| cells placed | 54,913 | 54,913 | 57,131 |
-| worst data-path slew, slow, func | 1.748 ns | 1.755 ns | 0.491 ns |
-| data pins above 0.50 ns, slow, func | 3,869 | 4,292 | 0 |
+| figure | release 1.3 | release 1.4 |
+|---|---|---|
+| setup, slow, func / shift | +0.0376 / +2.770 | +0.0221 / +2.233 |
+| setup, typical, func / shift | +2.613 / +4.408 | +2.633 / +4.087 |
+| setup, fast, func / shift | +3.339 / +5.353 | +3.357 / +5.142 |
+| hold, slow, func / shift | +0.244 / +0.244 | +0.265 / +0.264 |
+| hold, typical, func / shift | +0.142 / +0.142 | +0.178 / +0.178 |
+| hold, fast, func / shift | +0.0632 / +0.0632 | +0.0873 / +0.0874 |
+| total power, mW | 60.90 | 61.17 |
+| clock power, mW | 13.01 | 13.20 |
+| cell area, um2 | 955,135 | 950,769 |
+| utilization | 53.1% | 52.9% |
+| cells placed | 57,131 | 56,844 |
+| Metal1 / Metal2 density | 35.88% / 35.14% | 38.65% / 35.92% |
 
-The worst data-path slew comes from `make data-slew` with each run's
-sign-off extraction at the slow corner (release 1.2's with 0.1.3, lib014-rel12's
-with 0.1.4). The paths, their classes and the fixes are in
-runs/liberty_1_3.rst.
+## Release 1.4
 
-## Release 1.3
+This is release 1.4 of Vauxite-TEQ, revisions A0 and A1. Its decoder decodes
+the trellis code of ATSC A/53 Part 2; releases 1.0 to 1.3 decoded another
+4-state code, so a standard broadcast came out with about one data symbol in
+nine wrong, while every comparison with the reference model passed
+(runs/trellis_a53.rst).
 
-This is release 1.3 of Vauxite-TEQ, revisions A0 and A1. It closes both
-revisions with the kit's standard-cell Liberty, revision 0.1.4 (November
-2025), in place of the flow platform's revision 0.1.3 (June 2025); the RTL,
-the testbench and the clock tree plan are those of release 1.2.
+What changed from release 1.3:
 
-What changed from release 1.2:
+- The decoder's trellis follows A/53's state update (s0 = s1 xor x1,
+  s1 = s0, Z0 = s0): the specification (Decoder: Code, Traceback,
+  Decisions), the reference model's encoder and decoder, and the RTL's
+  predecessors and cosets (`rtl/decoder_acs.sv`) and traceback
+  (`rtl/decoder_traceback.sv`). The branch metrics, ties, reliability,
+  posterior means, the 24-step decisions, the latency and the throughput
+  are unchanged.
+- The test cases were written again by the model. The new case `a53`
+  (A/53 code on channels without echo or noise; the case writer stops unless
+  the model decides every transmitted bit) runs in the bench as
+  `+test=adapt +case=a53`, and fails on the release 1.3 RTL (93 of 1664
+  outputs differ). The case `threshold` runs at 13 dB, where revision A1's
+  decisions differ from A0's again. Two model tests check A/53's encoder.
+- A0 was laid out again by the whole flow from synthesis. A1's metal-only
+  ECO (`eco/a1_eco.tcl`, `eco/a1.patch`) was run on the new A0 database in
+  trials; its relays may now also be spare `sg13g2_mux2_1` cells with the
+  select tied low, but it does not yet meet sign-off (below).
+- The routed-block ECO sizes up to `sg13g2_buf_8` the buffers that its slew
+  repair adds on paths below 0.3 ns of setup slack (`flow/eco_repair.tcl`,
+  `ECO_SIZE_CELL`, `ECO_SIZE_SLACK`): two `sg13g2_buf_1` on a long wire had
+  left a product register at -0.199 ns.
+- The metal fill covers the whole die, the 10 um margin around the core
+  included, keeps 1.0 um from every pin, and fills Metal1 at the kit's
+  0.42 um spacing as Metal2 (`flow/fill.json`, `flow/fill_keepout.py`,
+  `flow/metal_fill.tcl`): with the release 1.3 rules the new layout's
+  Metal1 and Metal2 fell below 35%.
+- The documents state the front end's duty to deliver every sample, the
+  strobe patterns allowed, the slot phase after reset, when a drop takes
+  effect and when a sample counts as arrived, STATUS.aligned, SKEW.hold,
+  SKEW.value in auto mode, MEASURED_SKEW while not valid, CONFIG's lane
+  count, the settings copy, COEF_DATA's freshness and its first read after
+  a core reset, the register-file reset's effect on the core, and the
+  window within which `axi_clk` may arrive against `clk` (`make
+  clock-window`).
 
-- The flow and sign-off read the kit's standard-cell Liberty, revision
-  0.1.4, in place of the flow platform's 0.1.3, for all three corners
-  (`flow/config.mk`, the `[[corner]]` entries of
-  `signoff/vauxite_common.toml`). The LEFs stay the platform's. The
-  specification (Clocking, Standard-cell library), the integration notes
-  (Timing libraries and analysis, Hand-off views) and this page name the
-  revision.
-- Both modes limit the data-path slew to 0.50 ns
-  (`set_max_transition -data_path` in `constraints/vauxite_common.sdc`),
-  derived in the specification (Clocking, Data-path slew) from the scan
-  flop's setup tables and the period. Sign-off's electrical check judges it.
-- The routed-block ECO takes out chains of four or more single-load repair
-  buffers before its hold repair and routes again every net whose
-  connections it changed (`flow/eco_repair.tcl`, `ECO_CHAIN_MIN`). It also
-  times the slow corner on the extraction spread by 1.12, as sign-off
-  spreads it.
-- Each spare group leaves room after its flop for the widest size of the
-  flop's cell (`flow/spares.tcl`), since repair may upsize a spare flop in
-  its group.
-- New reports: `make data-slew` (data-path slew survey of a layout),
-  `scripts/path_classes.tcl` (setup misses by class, with the repair
-  buffers, slowest stage and end slew of each path) and
-  `scripts/spef_coupling.py` (coupling share of an extraction).
-  `make fill-timing STDCELL_LIB_DIR=...` times a layout with another
-  Liberty folder, such as the platform's 0.1.3.
-- Revision A1's change relays every connection longer than 150 um through
-  spare `sg13g2_inv_1` cells, its comparison included, so that it meets the
-  new slew limit without adding a cell (`eco/a1_eco.tcl`,
-  `A1_RELAY_SPAN` in `eco/eco.mk`; runs/liberty_1_3.rst).
+Revision A0 was built and signed off from a clean checkout of commit 0b68225
+with an empty build folder (run release-1.4, runs/signoff_release_1_4.rst):
+`make signoff SIGNOFF_FLAGS=--record` printed `SIGNOFF PASS vauxite: 29
+passed` with its record written, and was stopped when it reached A1's ECO.
+On the same build, A0's hand-off package read back at all three corners,
+with its bad input rejected, and `make targets`, `make clock-slew` and `make
+scan-shift` passed. `signoff run --release` was not run for this release.
 
-It was built and signed off from a clean checkout of commit b1c5629 with an
-empty build folder (run release-1.3, runs/signoff_release_1_3.rst). In that one `make signoff` (8,362 s, exit 0), both configurations printed
-SIGNOFF PASS (`vauxite`, 29 checks, and `vauxite_a1`, 30 checks with frozen,
-each with its record written), both fill stages passed the kit's density
-rules on the block's layers, the read-back of both hand-off packages passed,
-and `make checks` passed with its bad-input tests. On the same build,
-`signoff run --release` printed `SIGNOFF PASS vauxite: 30 passed` and
-`SIGNOFF PASS vauxite_a1: 31 passed` (runs release-a0-1.3 and
-release-a1-1.3).
-`signoff/pending` is empty. The commits after b1c5629 change only the
-records and documents, which no build step reads.
+Revision A1 is not signed off on the new layout. Its RTL bench passes
+(`make a1-bench`), and its ECO applies on the new A0 database (frozen 9 of 9
+in a trial), but the relays through the spare cells leave 6 pins over the
+0.50 ns slew limit (worst 0.577 ns) and one antenna net (runs/trellis_a53.rst,
+Revision A1). Release 1.4 therefore hands off A0 alone; A1's package, its
+layer comparison and `make checks` (which compares the two revisions) were
+not produced on the release build.
 
-An earlier run of the same kind at commit 81859f5 (run release-1.3-first)
-signed off A0 with the same A0 figures, and failed A1 on 31 pins over the
-new slew limit; its read-back and `make checks` passed, and it exited with 2.
-Commit b1c5629 changed A1's relays (runs/signoff_release_1_3.rst).
+The earlier runs of this release are recorded in runs/runs.csv and
+runs/trellis_a53.rst: release-1.4-first (commit afe9fbe, stopped after the
+ECO left -0.199 ns), release-1.4-second (289c60f, stopped when the fill's
+density failed on the working build), release-1.4-third (13f8ec7, stopped
+when the filled margin shorted pins on the working build) and
+release-1.4-fourth (77c16f4, stopped when the pins' keep-out stopped on the
+supply pins).
 
-To rebuild the release, clone the repository at commit b1c5629 or a later
-commit, make `build/` an empty folder (or a link to one on a larger disk) and
-run `make signoff`. It takes about 2 h 20 min on 8 threads and ends with both
-verdicts and `own checks: PASS`. The hand-off packages are then in
-`build/handoff` (A0) and `build/handoff/a1` (A1).
+A0 was built anew, so no ECO script or patch of the release 1.3 layout is
+left behind: A1's patch is unchanged and its ECO script was extended (relay
+cells). The trial of
+A1's change 1 (`make a1-trial`, `eco/a1_change1_trial.tcl`) stays outside
+the build and CI; its record (runs/a1_trial_eco.rst) is of the routed
+database of commit 9b00e07, and it was not run on this layout.
 
-Release 1.2 can still be rebuilt from commit aa8d71e in the same way (its
-records are runs/signoff_release_1_2.rst and runs/clock_1_2.rst), release
-1.1 from commit e80f2a7 and release 1.0 from commit adf1400.
+To rebuild A0, clone the repository at commit 0b68225 or a later commit,
+make `build/` an empty folder (or a link to one on a larger disk) and run
+`make signoff`. It signs off A0 in about 1 h 40 min on 8 threads and writes
+its package to `build/handoff`; it then builds A1, whose sign-off fails on
+this layout as described above.
+
+Release 1.3 (the earlier trellis code) can still be rebuilt from commit
+b1c5629 in the same way (runs/signoff_release_1_3.rst), release 1.2 from
+commit aa8d71e, release 1.1 from commit e80f2a7 and release 1.0 from commit
+adf1400.
 
 ## Open items
 
 These items stay open at the release. None of them is a sign-off miss.
 
 - Crosstalk delay and noise were not analysed. Neither the flow nor sign-off
-  computes them; coupling is 33.3% of the signal wire capacitance in
+  computes them; coupling is 33.6% of the signal wire capacitance in
   sign-off's slow-corner extraction (integration notes, Timing libraries
   and analysis).
-- Setup margin is thin. The worst paths end at the product registers of
-  feed-forward lanes 0 and 3 (`u_eq.g_feedforward[0].u_lane.update_product[20]`
-  at +0.0376 ns in sign-off, +0.0226 ns with every fill shape
-  taken as grounded). The tap registers behind their clock gates are clocked
-  about 0.3 ns before the late free leaves that launch their update paths; a
-  later target for those gated branches was worked out but not built
+- Setup margin is thin: A0's worst path ends at `u_eq.g_feedforward[2].u_lane.lane_sum[27]` with +0.0221 ns in sign-off and +0.0103 ns with every fill shape taken as grounded. A later clock target for the lanes' gated
+  tap branches, worked out in release 1.3, was not built
   (runs/liberty_1_3.rst).
-- A1's saturation flag input (`spare_083_0/D`) keeps +0.837 ns at the slow
-  corner as extracted but only +0.134 ns with every fill shape taken as
-  grounded (release 1.2: +1.83 and +1.37 ns): the relays every 150 um
-  lengthen its OR tree, and its long wires run through the refill.
+- Revision A1 is not signed off on the release 1.4 layout. Its ECO's relays
+  through the spare cells leave 6 pins over the 0.50 ns slew limit (worst
+  0.577 ns, on wires between the change's gates near the read data and one
+  relay hop) and one antenna net (ratio 209 on Metal4) in the best trial;
+  spare groups stand on a grid clear of the macros, and the inverters near
+  the saturation tree run out. A1's package, the A0/A1 layer comparison and
+  `make checks` were not produced on the release build
+  (runs/trellis_a53.rst, Revision A1).
 - A setup repair in the routed-block ECO was tried and left out: on the
   release 1.2 layout it made sign-off's worst slack worse (-0.221 to
   -0.354 ns), since the nets that it changed were rerouted longer than its
-  estimates (runs/liberty_1_3.rst).
+  estimates (runs/liberty_1_3.rst). The ECO only sizes up its own slew
+  repair's buffers on paths below 0.3 ns, and its estimate of the wires that
+  it changes read one path 0.145 ns better than the extraction did
+  (runs/trellis_a53.rst).
 - Sign-off does not extract the fill. Its effect is bounded by `make
   fill-timing` with every fill shape taken as grounded; the floating fill was
   not extracted.
-- Metal2 passes its global density minimum by little (A0 35.14%, A1
-  35.06%, against 35%).
+- Metal2 passes its global density minimum by little (A0 35.92%, A1
+  35.92%, against 35%), with the 10 um die margin filled since this
+  release.
 - The SRAM clock pins sit at the leaf level of their interface registers,
   and the repair after the tree adds hold buffers in front of the SRAM
   inputs. An earlier tap, which the review suggested, was not tried
   (design review, row 20).
 - The fill's protection thresholds of 0.8 and 0.3 ns were chosen on release
-  1.1 (runs/fill_1_1.rst) and not chosen again for the new tree or the new
-  Liberty.
+  1.1 (runs/fill_1_1.rst) and not chosen again for the new tree, the new
+  Liberty or this layout, which protects 11,736 nets by slack (release 1.1:
+  8,387). Metal1 fills at 0.42 um since this release; its effect on timing
+  is bounded only by `make fill-timing`.
 - The mutant at rtl/decoder_traceback.sv:152 survives sign-off's mutation
-  run. A SymbiYosys proof shows that it can't change the decoder's or the back
-  end's ports in functional mode (runs/mutants.rst). Scan mode is not covered
-  by that proof.
+  run. A SymbiYosys proof, run again on this release's decoder, shows that it
+  can't change the decoder's or the back end's ports in functional mode
+  (runs/mutants.rst). Scan mode is not covered by that proof.
+- The A/53 code was simulated at 64 feedback taps only: the bench can't set
+  `FEEDBACK_TAPS`, so 128 taps was not run.
 - The design's assertion `metric_bound` (path metrics within 96 after
   normalization) is not proved. A bounded run with the equalizer's strobe
   timing was clean to depth 23 only (runs/mutants.rst).
 - The clock picture of release 1.2 (`make clock-picture`) marks drivers of
   nets whose signal type is CLOCK, so it shows 12 fewer buf_4 and 8 fewer
-  buf_8 than the clock report; it was not drawn again for release 1.3.
+  buf_8 than the clock report; it was not drawn again for releases 1.3 and
+  1.4.
 
 ## Using the repository
 
@@ -233,6 +256,7 @@ platform's LEFs.
 | `make eco` | the routed A0 block with its hold and slew ECO and its timing-aware metal fill, to GDS; fails when a density rule of the block's layers breaks |
 | `make fill-timing` | setup and hold at each corner and mode, as extracted and with the fill drawn as grounded wires, with each unit's worst slack and the total signal capacitance (`FILL_TIMING_VARIANT=a1` for A1; `STDCELL_LIB_DIR=$FLOW_HOME/platforms/ihp-sg13g2/lib` and a `FILL_TIMING` folder of its own for the platform's Liberty 0.1.3) |
 | `make data-slew` | data-path slew survey of A0's final layout or `SLEW_ODB`, on sign-off's extraction (`SLEW_SPEF`, `SLEW_CORNER`, `SLEW_MODE`), in build/slew |
+| `make clock-window` | the window within which `axi_clk` may reach its pin against `clk`, from the worst setup and hold slack between the two clocks in a flat timing run of a package's netlist and SPEF, one corner a session (`HANDOFF_DIR`, default build/handoff), in build/checks/handoff |
 | `make clock-report`, `make clock-picture` | the clock tree's cells by size, capacitance, arrivals, skew, worst slew and power estimate, and its picture over the placement, for A0's final database or `CLOCK_ODB` (`CLOCK_SPEF`, `CLOCK_CORNER`), in build/clock |
 | `make handoff` | A0's hand-off views in build/handoff: GDS, LEF, Liberty, netlist, SPEF, SDC, spare-cell map, scan chain report |
 | `make a1-eco`, `make handoff-a1` | revision A1 from A0's final database, and its hand-off views and layer comparison in build/handoff/a1 |
