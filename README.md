@@ -99,7 +99,8 @@ differs only in the decoder's trellis code; the layout is new.
 
 ## Release 1.4
 
-This is release 1.4 of Vauxite-TEQ, revisions A0 and A1. Its decoder decodes
+This is release 1.4 of Vauxite-TEQ: revision A0 is signed off, revision A1
+is not yet closed on its layout. Its decoder decodes
 the trellis code of ATSC A/53 Part 2; releases 1.0 to 1.3 decoded another
 4-state code, so a standard broadcast came out with about one data symbol in
 nine wrong, while every comparison with the reference model passed
@@ -175,8 +176,8 @@ database of commit 9b00e07, and it was not run on this layout.
 
 To rebuild A0, clone the repository at commit 0b68225 or a later commit,
 make `build/` an empty folder (or a link to one on a larger disk) and run
-`make signoff`. It signs off A0 in about 1 h 40 min on 8 threads and writes
-its package to `build/handoff`; it then builds A1, whose sign-off fails on
+`make signoff`. It signs off A0 (in run release-1.4, within 1 h 55 min on 8
+threads) and writes its package to `build/handoff`; it then builds A1, whose sign-off fails on
 this layout as described above.
 
 Release 1.3 (the earlier trellis code) can still be rebuilt from commit
@@ -186,14 +187,17 @@ adf1400.
 
 ## Open items
 
-These items stay open at the release. None of them is a sign-off miss.
+These items stay open at the release. Revision A1 is a sign-off miss; none
+of the others is.
 
 - Crosstalk delay and noise were not analysed. Neither the flow nor sign-off
   computes them; coupling is 33.6% of the signal wire capacitance in
   sign-off's slow-corner extraction (integration notes, Timing libraries
   and analysis).
-- Setup margin is thin: A0's worst path ends at `u_eq.g_feedforward[2].u_lane.lane_sum[27]` with +0.0221 ns in sign-off and +0.0103 ns with every fill shape taken as grounded. A later clock target for the lanes' gated
-  tap branches, worked out in release 1.3, was not built
+- Setup margin is thin: A0's worst path ends at
+  `u_eq.g_feedforward[2].u_lane.lane_sum[27]` with +0.0221 ns in sign-off
+  and +0.0103 ns with every fill shape taken as grounded. A later clock
+  target for the lanes' gated tap branches, worked out in release 1.3, was not built
   (runs/liberty_1_3.rst).
 - Revision A1 is not signed off on the release 1.4 layout. Its ECO's relays
   through the spare cells leave 6 pins over the 0.50 ns slew limit (worst
@@ -213,8 +217,8 @@ These items stay open at the release. None of them is a sign-off miss.
 - Sign-off does not extract the fill. Its effect is bounded by `make
   fill-timing` with every fill shape taken as grounded; the floating fill was
   not extracted.
-- Metal2 passes its global density minimum by little (A0 35.92%, A1
-  35.92%, against 35%), with the 10 um die margin filled since this
+- Metal2 passes its global density minimum by little (A0 35.92%, A1 35.84% in
+  its trial, against 35%), with the 10 um die margin filled since this
   release.
 - The SRAM clock pins sit at the leaf level of their interface registers,
   and the repair after the tree adds hold buffers in front of the SRAM
