@@ -299,7 +299,7 @@ filled and Metal1 fills at 0.42 um:
      - 34.0%
 
 Every global and window rule on Metal1 to Metal5 and TopMetal1 passes in
-both revisions, so the chip's density plan needs no share from the block on
+A0 and in A1's trial on the release 1.4 layout, so the chip's density plan needs no share from the block on
 those layers. Metal2 passes by little (A0 35.92% against 35%). Activ (34.0% in
 release 1.4; AFil.g) and TopMetal2 (0%, TM2.c)
 break the kit's rules in the block's GDS and are left to the chip: TopMetal2
@@ -484,4 +484,6 @@ moved or resized, and the script stops if one is. A1 has its own sign-off
 configuration with the same limits and a ``frozen`` table that holds every
 layer below the signal metals to A0's. ``make layer-compare`` compares the two
 GDS files layer by layer and passes only when they differ on metal, via and
-metal-fill layers alone.
+metal-fill layers alone. On the release 1.4 layout, A1 does not yet meet
+sign-off's slew limit and antenna rule (README, Open items), so release 1.4
+hands off A0 alone.
