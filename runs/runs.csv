@@ -92,3 +92,4 @@ a1-greedy,2026-12-26,fix-2's build,make a1-eco with greedy relays (stopped),,,,,
 a1-path,2026-12-26,fix-2's build,make a1-eco with shortest-path relays and signoff electrical/antenna/slack,-3.4498,,,,,,"setup FAIL on the saturation path; electrical FAIL"
 a1-mux2,2026-12-26,fix-2's build with 8a6adb2,make a1-eco and signoff electrical/antenna/slack of A1,0.0180,,0.087,,,,"electrical FAIL 6 pins (0.577 ns); antenna FAIL 1 net (209); A1 not signed off"
 ci-trial-ab5e70b,2026-12-26,ab5e70b clean clone,bash .ci/run with an empty HOME,,,,,,,8 passed 0 failed (790 s)
+ci-trial-5156f31,2026-12-26,5156f31 clean clone,bash .ci/run with an empty HOME,,,,,,,8 passed 0 failed (602 s); later commits change only documents
