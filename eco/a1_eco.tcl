@@ -110,6 +110,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
 set read_data [register "u_regs.s_axi_rdata\[3\]\$_DFFE_PN0P_"]
 dict set role read_data_old [[$read_data findITerm D] getNet]
 dict set point read_data [centre $read_data]
+dict set point read_data_old [centre $read_data]
 
 # Take the STATUS clear strobe from the overflow flag's next-state gate, the one input that it shares with underflow's
 set overflow [register "u_status.overflow\$_DFF_PN0_"]
@@ -188,12 +189,15 @@ set choices [dict create \
 
 set used {}
 set touched {}
+set loads {}
 set map [open $out/a1_spare_use.csv w]
 puts $map "# Spare cells that revision A1 uses, written by eco/a1_eco.tcl"
 puts $map "function,instance,master,group,x_um,y_um"
 
-# Find the free spare of a function nearest to the mean of the given points
-proc nearest {function keys} {
+# Find the free spare of a function nearest to the mean of the given points. A spare beyond the reach of
+# an input's driver counts twice the excess, up to 150 um of it, as extra distance, so that a gate stands by
+# the gate that feeds it where a spare there is free; an input that needs relays anyway pulls no further.
+proc nearest {function keys {inputs {}}} {
   global spares choices used point
   set xs {}
   set ys {}
@@ -211,6 +215,13 @@ proc nearest {function keys} {
       lassign $spare inst spare_master group sx sy
       if {$spare_master ne $master || [lsearch -exact $used $inst] >= 0} continue
       set distance [expr {hypot($sx - $x, $sy - $y) + $penalty}]
+      foreach input $inputs {
+        lassign [dict get $point $input] ix iy
+        set excess [expr {[span $ix $iy $sx $sy] - [reach [driver_master $input]]}]
+        if {$excess > 0} {
+          set distance [expr {$distance + 2.0 * min($excess, 150.0)}]
+        }
+      }
       if {$distance < $best_distance} {
         set best [list $inst $pins $output $group $sx $sy $distance]
         set best_distance $distance
@@ -222,16 +233,22 @@ proc nearest {function keys} {
 
 # Take the free spare nearest to the given points, or to its inputs, wire its inputs and name its output
 proc build {name function inputs toward} {
-  global used touched role point block map cell_of
-  set best [nearest $function [expr {[llength $toward] ? $toward : [lsearch -all -inline -not -exact $inputs low]}]]
+  set sources [lsearch -all -inline -not -exact $inputs low]
+  set best [nearest $function [expr {[llength $toward] ? $toward : $sources}] $sources]
   if {$best eq {}} {
     error "A1: no free spare for $name ($function)"
   }
   lassign $best inst pins output group sx sy
+  place $name $inst $pins $output $inputs
+}
+
+# Use one spare: move each used input from its tie net to its source and name its output
+proc place {name inst pins output inputs} {
+  global used touched role point block map cell_of loads
+  regexp {^spare_(\d+)_} [$inst getName] -> group
+  lassign [centre $inst] sx sy
   lappend used $inst
   $inst setDoNotTouch 0
-
-  # Move each used input from its tie net to the source
   foreach pin $pins input $inputs {
     if {$input in {low ""}} continue
     set iterm [$inst findITerm $pin]
@@ -239,6 +256,7 @@ proc build {name function inputs toward} {
     $iterm disconnect
     $iterm connect [dict get $role $input]
     lappend touched [dict get $role $input]
+    lappend loads [list $inst $pin $input]
   }
 
   # A flop keeps its output net, which also feeds the scan chain
@@ -258,7 +276,7 @@ proc build {name function inputs toward} {
 
 # Hook a load pin onto a new source
 proc rewire {inst pin name} {
-  global role touched
+  global role touched loads
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set iterm [$inst findITerm $pin]
@@ -269,6 +287,7 @@ proc rewire {inst pin name} {
   $iterm connect [dict get $role $name]
   lappend touched [dict get $role $name]
   $inst setDoNotTouch $kept
+  lappend loads [list $inst $pin $name]
 }
 
 # Route the changed nets later with the flow's layer settings
@@ -276,14 +295,42 @@ source $::env(FLOW_DIR)/fastroute.tcl
 source $::env(FLOW_DIR)/global_route_pre.tcl
 global_route -start_incremental
 
-# A connection longer than the relay span passes spare relay cells on its way, so that the old cells and the
-# spares drive no more than a span of wire each (the 0.50 ns data-path slew limit of release 1.3 broke on the
-# taps of the threshold copies, 560 um from the mapper's registers). A relay is the free inv_1 nearest its
-# waypoint, or a mux2_1 with its select tied low (a buffer) where that is 20 um nearer: on the A/53 layout the
-# inv_1 near the saturation tree ran out, and hops of up to 484 um broke the slew limit (0.73 ns). An a21oi or
-# nor2 standing in for an inverter drove 150 um of wire at up to 0.81 ns of slew.
-set relay_span $::env(A1_RELAY_SPAN)
+# Relays. A wire from a cell of the change, or from an A0 register into a gate of the change, is kept within
+# the reach of its driver, measured driver to load along x plus y; a longer connection passes spare relay
+# cells on its way: a free inv_1, a free mux2_1 with its select tied low as a buffer, or a free nand2_1 with
+# both inputs on the net as an inverter. The reach of each driver is set from the slews of the trial a1-mux2
+# on the release 1.4 layout (slow corner, limit 0.50 ns): inv_1 0.555 ns at 375 um and 0.454 ns at 368 um,
+# mux2_1 0.503 ns at 318 um, nor2_1 0.577 ns at 196 um and 0.401 ns at 144 um, a21oi_1 0.474 ns at 135 um
+# and 0.401 ns at 102 um, xor2_1 0.433 ns at 128 um, nand2_1 0.364 ns at 183 um. Hops of 270 um and more
+# there also broke the antenna rule (ratio 209 on Metal4), and waypoints on the straight line left hops of
+# up to 484 um where the spares near them had been taken. So the relays of a connection are the chain of
+# free relay cells with the least estimated delay in which every hop is within its driver's reach.
+set reach_of [dict create sg13g2_inv_1 260 sg13g2_mux2_1 240 sg13g2_nand2_1 170 sg13g2_nor2_1 140 \
+  sg13g2_xor2_1 110 sg13g2_a21oi_1 100 sg13g2_sdfrbpq_1 200]
+set reach_other 200
+# Estimated delay of a relay stage in ns: the cell, and the wire that it drives per um
+set stage_delay [dict create sg13g2_inv_1 0.15 sg13g2_mux2_1 0.28 sg13g2_nand2_1 0.22]
+set wire_delay 0.0006
+# A relay's input pins, all on the relayed net, its output pin, and whether it turns the sense over.
+# A nand2_1 with both inputs on one net is an inverter.
+set relay_pins [dict create sg13g2_inv_1 {A Y 1} sg13g2_mux2_1 {A0 X 0} sg13g2_nand2_1 {{A B} Y 1}]
 set relay_count 0
+
+proc reach {master} {
+  return [expr {[dict exists $::reach_of $master] ? [dict get $::reach_of $master] : $::reach_other}]
+}
+
+proc driver_master {name} {
+  set driver [[dict get $::role $name] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "A1: net of $name has no driver"
+  }
+  return [[[$driver getInst] getMaster] getName]
+}
+
+proc span {ax ay bx by} {
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
 
 proc gap {a b} {
   lassign [dict get $::point $a] ax ay
@@ -291,33 +338,99 @@ proc gap {a b} {
   return [expr {hypot($ax - $bx, $ay - $by)}]
 }
 
-proc relay {name high target} {
-  global point relay_span relay_count cell_of
-  lassign [dict get $point $name] x0 y0
-  lassign [dict get $point $target] x1 y1
-  set hops [expr {int(ceil([gap $name $target] / $relay_span)) - 1}]
-  for {set hop 1} {$hop <= $hops} {incr hop} {
-    set fraction [expr {double($hop) / ($hops + 1)}]
-    dict set point waypoint$relay_count [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
-    build relay$relay_count relay [list $name] [list waypoint$relay_count]
-    set name relay$relay_count
-    # An inverter turns the sense over; a mux2 with its select tied low passes A0 as it is
-    if {[[[dict get $cell_of $name] getMaster] getName] eq "sg13g2_inv_1"} {
-      set high [expr {!$high}]
-    }
-    incr relay_count
-  }
-  return [list $name $high]
-}
-
-# A relayed copy of a net with its own sense: one more inverter at the end where the relays turned it over
+# Relay the net of a name to a point through a chain with an even count of inverters, and return the name at
+# the chain's end. The relays with an even count of inverters before them are copies of the source's net.
 proc relay_same {name target} {
-  global relay_count
-  lassign [relay $name 1 $target] name high
-  if {!$high} {
-    build relay$relay_count turn [list $name] [list $name]
+  global point spares used relay_count stage_delay wire_delay relay_pins copies
+  set source $name
+  lassign [dict get $point $name] x0 y0
+  lassign [dict get $point $target] tx ty
+  set first_reach [reach [driver_master $name]]
+  if {[span $x0 $y0 $tx $ty] <= $first_reach} {
+    return $name
+  }
+  # Where no free relay is within the source's reach, the first hop goes to the nearest ones, and says so
+  set nearest_relay 1e9
+  foreach spare $spares {
+    lassign $spare inst master group sx sy
+    if {[dict exists $relay_pins $master] && [lsearch -exact $used $inst] < 0} {
+      set nearest_relay [expr {min($nearest_relay, [span $x0 $y0 $sx $sy])}]
+    }
+  }
+  if {$nearest_relay > $first_reach} {
+    puts [format "A1: no free relay within the %.0f um reach of %s; its first hop is %.1f um" $first_reach $name $nearest_relay]
+    set first_reach [expr {$nearest_relay + 20.0}]
+  }
+  set nodes {}
+  foreach spare $spares {
+    lassign $spare inst master group sx sy
+    if {![dict exists $relay_pins $master] || [lsearch -exact $used $inst] >= 0} continue
+    lappend nodes [list $inst $master $sx $sy [reach $master] [dict get $stage_delay $master] [lindex [dict get $relay_pins $master] 2]]
+  }
+  # States are node * 2 + parity; the source reaches the nodes within its driver's reach
+  set count [llength $nodes]
+  set cost [lrepeat [expr {2 * $count}] 1e9]
+  set from [lrepeat [expr {2 * $count}] -1]
+  set done [lrepeat [expr {2 * $count}] 0]
+  for {set v 0} {$v < $count} {incr v} {
+    lassign [lindex $nodes $v] inst master vx vy vreach vdelay flips
+    set length [span $x0 $y0 $vx $vy]
+    if {$length <= $first_reach} {
+      lset cost [expr {2 * $v + $flips}] [expr {$wire_delay * $length + $vdelay}]
+    }
+  }
+  set best 1e9
+  set best_state -1
+  while 1 {
+    set state -1
+    set low 1e9
+    for {set k 0} {$k < 2 * $count} {incr k} {
+      if {![lindex $done $k] && [lindex $cost $k] < $low} {
+        set low [lindex $cost $k]
+        set state $k
+      }
+    }
+    if {$state < 0 || $low >= $best} break
+    lset done $state 1
+    set u [expr {$state / 2}]
+    set parity [expr {$state % 2}]
+    lassign [lindex $nodes $u] inst master ux uy ureach
+    set length [span $ux $uy $tx $ty]
+    if {$length <= $ureach && !$parity && $low + $wire_delay * $length < $best} {
+      set best [expr {$low + $wire_delay * $length}]
+      set best_state $state
+    }
+    for {set v 0} {$v < $count} {incr v} {
+      if {$v == $u} continue
+      lassign [lindex $nodes $v] inst master vx vy vreach vdelay flips
+      set length [span $ux $uy $vx $vy]
+      if {$length > $ureach} continue
+      set next [expr {2 * $v + ($parity ^ $flips)}]
+      set total [expr {$low + $wire_delay * $length + $vdelay}]
+      if {$total < [lindex $cost $next]} {
+        lset cost $next $total
+        lset from $next $state
+      }
+    }
+  }
+  if {$best_state < 0} {
+    error "A1: no chain of relays within reach from $name to $target"
+  }
+  set path {}
+  for {set state $best_state} {$state >= 0} {set state [lindex $from $state]} {
+    set path [linsert $path 0 [expr {$state / 2}]]
+  }
+  set turned 0
+  foreach v $path {
+    lassign [lindex $nodes $v] inst master
+    lassign [dict get $relay_pins $master] in out flips
+    place relay$relay_count $inst $in $out [lrepeat [llength $in] $name]
     set name relay$relay_count
     incr relay_count
+    set turned [expr {$turned ^ $flips}]
+    if {!$turned} {
+      dict lappend copies $source $name
+    }
   }
   return $name
 }
@@ -325,16 +438,15 @@ proc relay_same {name target} {
 # Change 1: compare reliability with the threshold, LSB first.
 # below(k+1) = differ(k) ? threshold(k) : below(k), so below6 is reliability < threshold.
 # The comparison sits beside the mapper's reliability register, near the hold stage that it gates; the
-# threshold copy's bit comes to it through relays.
+# threshold copies stand by the AXI registers and reach it through relays.
 set below low
 for {set bit 0} {$bit < 6} {incr bit} {
-  set threshold [relay_same threshold$bit reliability$bit]
-  build differ$bit xor2 [list reliability$bit $threshold] [list reliability$bit]
-  build below[expr {$bit + 1}] mux2 [list $below $threshold differ$bit] [list reliability$bit]
+  build differ$bit xor2 [list reliability$bit threshold$bit] [list reliability$bit]
+  build below[expr {$bit + 1}] mux2 [list $below threshold$bit differ$bit] [list reliability$bit]
   set below below[expr {$bit + 1}]
 }
-build keep_low inv [list [relay_same below6 fed_back0]] [list fed_back0 fed_back1 fed_back2 fed_back4]
-build keep_high inv [list [relay_same below6 fed_back3]] [list fed_back3 fed_back5 fed_back6 fed_back7]
+build keep_low inv [list below6] [list fed_back0 fed_back1 fed_back2 fed_back4]
+build keep_high inv [list below6] [list fed_back3 fed_back5 fed_back6 fed_back7]
 
 # Gate the mean into the hold stage.
 # Where no nand2 is left near a hold flop, a nor2 on the inverted mean does the same.
@@ -346,15 +458,13 @@ for {set bit 0} {$bit < 8} {incr bit} {
     build fed_back_next$bit inv [list gate_n$bit] [list fed_back$bit]
   } else {
     build mean_n$bit inv [list mean$bit] [list fed_back$bit]
-    build fed_back_next$bit nor2 [list [relay_same below6 fed_back$bit] mean_n$bit] [list fed_back$bit]
+    build fed_back_next$bit nor2 [list below6 mean_n$bit] [list fed_back$bit]
   }
   rewire [lindex $fed_back $bit] D fed_back_next$bit
 }
 
 # Change 2: OR the saturation pulses in a tree that joins the nearest two terms first.
-# A term is a net and whether it reads 1 on a pulse. A connection longer than the relay span passes
-# spare inverters on its way, because long runs into a gate broke the antenna rule and a metal-only
-# change has no diode to add.
+# A term is a net and whether it reads 1 on a pulse.
 set terms {}
 foreach pulse $pulses {
   lappend terms [list $pulse 1]
@@ -379,8 +489,6 @@ while {[llength $terms] > 1} {
   lassign [dict get $point $a] ax ay
   lassign [dict get $point $b] bx by
   dict set point meet$index [list [expr {($ax + $bx) / 2.0}] [expr {($ay + $by) / 2.0}]]
-  lassign [relay $a $a_high meet$index] a a_high
-  lassign [relay $b $b_high meet$index] b b_high
   if {$a_high != $b_high} {
     build flip$index inv [list $b] [list meet$index]
     set b flip$index
@@ -409,13 +517,7 @@ if {$root_high} {
 build flag flop {} [list any_saturation]
 
 # Bring the clear strobe to the flag, inverted: flag_next = any | (flag & ~clear)
-lassign [relay clear 1 flag] clear_far clear_far_high
-if {$clear_far_high} {
-  build clear_n inv [list $clear_far] [list flag]
-} else {
-  dict set role clear_n [dict get $role $clear_far]
-  dict set point clear_n [dict get $point $clear_far]
-}
+build clear_n inv [list clear] [list flag]
 build flag_kept_n a21oi {flag clear_n any_saturation} [list flag]
 build flag_next inv {flag_kept_n} [list flag]
 rewire [dict get $cell_of flag] D flag_next
@@ -429,17 +531,52 @@ build select_miss_a nand2 {select_low01 select_low23} [list read_data]
 build select_miss_b nand2 {select_low56 select_low7} [list read_data]
 build select_miss_c nand2 {select4 pending} [list read_data]
 build select_zero nor2 {select_miss_a select_miss_b} [list read_data]
-lassign [relay flag 1 read_data] flag_far flag_far_high
-if {$flag_far_high} {
-  build flag_n inv [list $flag_far] [list read_data]
-} else {
-  dict set role flag_n [dict get $role $flag_far]
-  dict set point flag_n [dict get $point $flag_far]
-}
+build flag_n inv [list flag] [list read_data]
 build status_flag nor2 {select_miss_c flag_n} [list read_data]
 build read_data_n a21oi {select_zero status_flag read_data_old} [list read_data]
 build read_data_next inv {read_data_n} [list read_data]
 rewire $read_data D read_data_next
+
+# Relay every load beyond its driver's reach, once the gates of the change stand, so that relays take no spare
+# that a gate needs by its registers. Each relayed connection keeps its sense. The weakest drivers take their
+# relays first, since only the spares of their own group are within their reach; then the longest wires.
+set order {}
+foreach load $loads {
+  lassign $load inst pin name
+  lassign [dict get $point $name] x0 y0
+  lassign [centre $inst] x y
+  lappend order [list [reach [driver_master $name]] [expr {-[span $x0 $y0 $x $y]}] $load]
+}
+# A load takes the nearest copy of its source's net, its source or a relay of a chain already laid for it.
+set copies [dict create]
+set far 0
+foreach entry [lsort -real -index 0 [lsort -real -index 1 $order]] {
+  lassign [lindex $entry 2] inst pin name
+  lassign [centre $inst] x y
+  set start $name
+  set start_span 1e9
+  foreach copy [list $name {*}[expr {[dict exists $copies $name] ? [dict get $copies $name] : {}}]] {
+    lassign [dict get $point $copy] cx cy
+    if {[span $cx $cy $x $y] < $start_span} {
+      set start $copy
+      set start_span [span $cx $cy $x $y]
+    }
+  }
+  if {$start_span <= [reach [driver_master $start]]} {
+    if {$start ne $name} {
+      rewire $inst $pin $start
+    }
+    continue
+  }
+  dict set point load$far [list $x $y]
+  set end [relay_same $start load$far]
+  if {$start ne $name} {
+    dict lappend copies $name {*}[expr {[dict exists $copies $start] ? [dict get $copies $start] : {}}]
+  }
+  rewire $inst $pin $end
+  incr far
+}
+puts "A1: $far loads beyond their driver's reach relayed"
 close $map
 
 # Count what the change took

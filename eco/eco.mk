@@ -84,10 +84,6 @@ $(A1_RESULTS)/1_2_yosys.v: $(A1_BUILD)/design.json $(FLOW_WORK)/constraints.stam
 a1-eco: eco $(A1_RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory $(A1_RESULTS)/6_final.gds
 
-# Longest wire from a spare cell or an A0 register into a gate of the change, in um: at 200 um, two spare gates
-# and the threshold copies broke the 0.50 ns data-path slew limit (0.52 to 0.72 ns)
-A1_RELAY_SPAN = 150
-
 # A0's fill rules without TopMetal1, whose fill A1 keeps. A1 protects A0's nets and, by the same rule, the nets
 # that its own timing before fill selects, among them those of the change.
 A1_FILL_RULES = $(A1_RESULTS)/a1_fill.json
@@ -98,7 +94,7 @@ $(A1_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb eco/a1_eco.tcl eco/eco.mk 
 	$(PYTHON) -c "import json, sys; rules = json.load(open('flow/fill.json')); del rules['layers']['TopMetal1']; \
 	  json.dump(rules, open(sys.argv[1], 'w'), indent=1)" $(A1_FILL_RULES)
 	$(ORFS) FLOW_VARIANT=a1 run RUN_SCRIPT=$(abspath eco/a1_eco.tcl) RUN_LOG_NAME_STEM=6_0_a1_eco \
-	  A1_START=$(ECO_RESULTS)/6_final.odb A1_START_SDC=$(ECO_RESULTS)/6_final.sdc A1_RELAY_SPAN=$(A1_RELAY_SPAN)
+	  A1_START=$(ECO_RESULTS)/6_final.odb A1_START_SDC=$(ECO_RESULTS)/6_final.sdc
 	$(call FILL_PROTECT,a1,$(A1_RESULTS),$(A1_RESULTS)/6_0_a1_eco.odb,$(A1_FILL_RULES))
 	$(call FILL_STAGE,a1,$(A1_RESULTS),$(A1_RESULTS)/6_0_a1_eco.odb,$(A1_RESULTS)/6_0_a1_eco.sdc,$(A1_FILL_RULES),$(FILL_NETS_A0) $(FILL_NETS_A1),1)
 	$(DATES) record $(FLOW_WORK) a1
