@@ -484,6 +484,10 @@ moved or resized, and the script stops if one is. A1 has its own sign-off
 configuration with the same limits and a ``frozen`` table that holds every
 layer below the signal metals to A0's. ``make layer-compare`` compares the two
 GDS files layer by layer and passes only when they differ on metal, via and
-metal-fill layers alone. On the release 1.4 layout, A1 does not yet meet
-sign-off's slew limit and antenna rule (README, Open items), so release 1.4
-hands off A0 alone.
+metal-fill layers alone. The script places the change's gates on the free
+spare cells nearest their registers, and passes every connection that is
+longer than its driver can drive within the data-path slew limit through a
+chain of free spare inverters, buffered multiplexers or NAND gates used as
+inverters. The spare cells that A1 uses are the rows of A1's spare map
+(``vauxite_spares.csv`` in A1's package) whose state is ``used``: 128
+cells in release 1.4.

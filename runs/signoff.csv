@@ -16,16 +16,16 @@ vauxite,timed_endpoints,42979
 vauxite,wire_length_um,2.46e+06
 vauxite_a1,bench_cycles_per_ksymbol,13000
 vauxite_a1,bench_latency_symbols,290
-vauxite_a1,cell_area_um2,955135
-vauxite_a1,core_area_um2,2.56502e+06
-vauxite_a1,die_area_um2,2.63694e+06
-vauxite_a1,excepted_endpoints,14603
+vauxite_a1,cell_area_um2,950769
+vauxite_a1,core_area_um2,2.56623e+06
+vauxite_a1,die_area_um2,2.63818e+06
+vauxite_a1,excepted_endpoints,14585
 vauxite_a1,exceptions,10
-vauxite_a1,hold_slack_ns,0.06322
+vauxite_a1,hold_slack_ns,0.087289
 vauxite_a1,max_delays_ns,32
 vauxite_a1,period_ns,7.147
-vauxite_a1,power_mw,60.9196
-vauxite_a1,setup_slack_ns,0.037749
-vauxite_a1,synth_cells,89090
-vauxite_a1,timed_endpoints,43023
-vauxite_a1,wire_length_um,2.48972e+06
+vauxite_a1,power_mw,61.184
+vauxite_a1,setup_slack_ns,0.019544
+vauxite_a1,synth_cells,88805
+vauxite_a1,timed_endpoints,42981
+vauxite_a1,wire_length_um,2.47932e+06

@@ -21,10 +21,94 @@ signoff/vauxite.toml --record``:
 
 The run was then stopped as it started revision A1's ECO: on the working
 build fix-2, that ECO had failed A1's electrical and antenna checks on the
-same A0 layout (runs/trellis_a53.rst, Revision A1). A1 is not signed off in
-this release; its package, the A0/A1 layer comparison, the read-back of A1's
-package and ``make checks`` (which judges both revisions) did not run on
-this build. ``signoff run --release`` was not run.
+same A0 layout (runs/trellis_a53.rst, Revision A1). A1 was signed off later
+on this build, in run release-1.4-a1 (Revision A1, below).
+
+Revision A1
+-----------
+
+Run release-1.4-a1 continued on the same build. The checkout was moved to
+commit 14c6fe4, whose changes from 0b68225 are A1's ECO script
+(``eco/a1_eco.tcl``: the change's gates first, then relays within each
+driver's reach; runs/trellis_a53.rst, Revision A1), ``eco/eco.mk`` and
+documents. The steps of ``make signoff`` that follow A0's sign-off were then
+run one at a time, on 8 threads:
+
+.. code-block:: text
+
+   make handoff-a1                                           20 min
+   signoff run signoff/vauxite_a1.toml --record --out build/signoff/vauxite_a1
+   make handoff-readback HANDOFF_DIR=build/handoff/a1
+   make checks CHECKS_RESULTS=build/flow/results/ihp-sg13g2/vauxite/eco
+
+``make handoff-a1`` found A0's stages unchanged (the build's stage records
+compare content), built and synthesized A1's RTL, ran the ECO and A1's fill,
+wrote A1's package and compared its GDS with A0's:
+
+.. code-block:: text
+
+   A1: 20 loads beyond their driver's reach relayed
+   A1: 128 spare cells from 53 groups
+   A1: instances added, removed, moved or resized: 0
+   A1: antenna violations: 0
+   Metal1 38.64%, Metal2 35.87%, Metal3 38.82%, Metal4 36.68%, Metal5 47.53%, TopMetal1 42.43%
+   fill-density: PASS, every density rule on Metal1 to Metal5 and TopMetal1 holds
+   layer-compare: PASS, 40 layers, 14 metal, via or fill layers differ, no base layer differs
+
+A1's sign-off, 29 min:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 190 s
+   PASS  electrical   19 of 19 items passed, 97 s
+   PASS  antenna      1 of 1 items passed, 70 s
+   PASS  slack        39 of 39 items passed, 103 s
+   PASS  equiv        6 of 6 items passed, 120 s
+   PASS  lvs          12 of 12 items passed, 530 s
+   PASS  drc          3 of 3 items passed, 1738 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vauxite_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and A1's package read back:
+
+.. code-block:: text
+
+   handoff-readback: PASS, corners slow typ fast of build/handoff/a1
+
+``make checks`` then passed on the build with both revisions:
+
+.. code-block:: text
+
+   scan-shift: PASS
+   x-after-reset: PASS
+   targets: PASS, 8 results
+   latency-equal: PASS, 290 symbols in both revisions
+   clock-slew: PASS
+   layer-compare: PASS, 40 layers, 14 metal, via or fill layers differ, no base layer differs
+   fill-density: PASS (A0), fill-density: PASS (A1)
+   own checks: PASS
+   own checks on bad inputs: PASS
+
+Last, ``signoff run --release`` ran on each revision, side by side, each
+with an output folder of its own, with the records just written in the
+checkout's ``runs/signoff.csv`` (the file committed with this record):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vauxite: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vauxite_a1: 31 passed; not applicable: rebuilt, levels, faults
+
+Both note that the kit's extra DRC rules were not run in a release run of
+over 10,000 cells; the runs with ``--record`` above ran them, with no
+violation.
+
+The change's own paths in A1's sign-off timing (slow corner for setup, fast
+for hold, func mode): the hold stage's inputs ``u_eq.u_loop.fed_back[0..7]``
++0.863 ns at worst (from ``copy_threshold[0]``), the flag's input +2.055 ns,
+bit 3 of the read data +3.162 ns; hold +0.202 ns at worst
+(``fed_back[6]``). The block's worst paths in A1 are A0's.
 
 Sign-off's figures
 ------------------
@@ -34,26 +118,34 @@ Sign-off's figures
 
    * - figure
      - A0
+     - A1
      - release 1.3 (A0)
    * - setup slack, ns
      - +0.0221
+     - +0.0195
      - +0.0376
    * - hold slack, ns
+     - +0.0873
      - +0.0873
      - +0.0632
    * - clock power, mW
      - 13.20
+     - 13.21
      - 13.01
    * - total power, mW
      - 61.17
+     - 61.18
      - 60.90
    * - cell area, um2
+     - 950,769
      - 950,769
      - 955,135
    * - utilization
      - 52.9%
+     - 52.9%
      - 53.1%
    * - IR drop (VDD)
+     - 0.20% (2.42 mV)
      - 0.20% (2.42 mV)
      - 0.09% (1.07 mV)
 

@@ -198,10 +198,62 @@ electrical, antenna and slack checks on A1 (the first one the whole
      - as a1-0b68225, with a spare mux2_1 (select tied low) where it is 20 um nearer a waypoint than any free inv_1
      - 122 from 41 groups
      - slack PASS (+0.018 ns); electrical FAIL, 6 pins over on 3 nets (worst 0.577 ns: ``select_zero``, a nor2_1, driving 143 um to ``read_data_n``); antenna FAIL, one net (ratio 209 on Metal4, a relay hop of 270 um)
+   * - a1-reach (commit 14c6fe4)
+     - gates first; then, for every load beyond its driver's reach, the least-delay chain of free inv_1, mux2_1 or nand2_1 with every hop within reach
+     - 128 from 53 groups
+     - ECO step and an own extraction only: no pin over the slew limit (worst 0.379 ns), no antenna violation; signed off on the release build (below)
 
 The spare groups stand on a grid clear of the macros, two inv_1 and one
-mux2_1 to a group, so the change's long connections across the die find no
-relay cell in places, and some gates of the change sit up to 143 um apart.
-A1 is not signed off on the release 1.4 layout. What was not tried: relays
-on the gate-to-gate wires of the change below the relay span, and placing
-the read data's gates by the spare cells rather than by the register.
+mux2_1 to a group. The change's threshold copies stand by the AXI registers,
+about 1,300 um (x plus y) from the mapper's reliability registers that they
+are compared with, and the flag's clear strobe and read data are as far from
+the saturation tree's end. With relays chosen as the trials above chose them,
+the relays took the spares by the registers that the change's gates needed,
+so some gates sat up to 143 um from the gate that fed them, and relays near
+a waypoint ran out, so some hops were long.
+
+Commit 14c6fe4 changes the order and the choice of relays in
+``eco/a1_eco.tcl``:
+
+- the gates of the change are placed first, each on the free spare nearest
+  its registers, counting as extra distance twice the excess (up to 150 um)
+  over the reach of each input's driver, so that a gate stands by the gate
+  that feeds it where a spare there is free;
+- each driver has a reach, x plus y from driver to load, set from the slews
+  of trial a1-mux2: inv_1 260 um, mux2_1 240 um, nand2_1 170 um, nor2_1
+  140 um, xor2_1 110 um, a21oi_1 100 um, a spare or A0 flop 200 um;
+- every load beyond its driver's reach then gets a chain of relays of its
+  own sense: free inv_1, mux2_1 with the select tied low, or nand2_1 with
+  both inputs on the net, found as the chain with the least estimated delay
+  in which every hop is within its driver's reach; the weakest drivers take
+  their relays first, then the longest wires, and a load takes the nearest
+  relay that already carries its source's net where one is within reach.
+
+The trial a1-reach ran only the ECO step of that script on fix-2's A0
+database and an own extraction with sign-off's extraction rules at the slow
+corner (no fill, as sign-off): 128 spare cells from 53 groups, 20 loads
+relayed, no antenna violation, no pin over the slew limit, the change's
+worst slew 0.379 ns (``join4``, a nor2_1 driving 137 um).
+
+On the release build (run release-1.4-a1: the build of run release-1.4,
+with the checkout moved to commit 14c6fe4, whose changes from 0b68225 are
+``eco/a1_eco.tcl``, ``eco/eco.mk`` and documents), ``make handoff-a1`` built
+A1 with the same 128 spare cells, and A1 passed sign-off:
+
+.. code-block:: text
+
+   A1: 20 loads beyond their driver's reach relayed
+   A1: 128 spare cells from 53 groups
+   A1: instances added, removed, moved or resized: 0
+   A1: antenna violations: 0
+   layer-compare: PASS, 40 layers, 14 metal, via or fill layers differ, no base layer differs
+   fill-density: PASS, every density rule on Metal1 to Metal5 and TopMetal1 holds
+   SIGNOFF PASS vauxite_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+   handoff-readback: PASS, corners slow typ fast of build/handoff/a1
+
+In that sign-off, the change's worst setup path at the slow corner ends at
+``u_eq.u_loop.fed_back[4]`` from ``copy_threshold[0]`` with +0.863 ns, the
+flag's input has +2.055 ns and the read data +3.162 ns; the change's worst
+hold at the fast corner is +0.202 ns (``fed_back[6]`` from the mapper's
+mean). A1's worst paths over the whole block are A0's (setup +0.0195 ns at
+``lane_sum[27]``, hold +0.0873 ns).

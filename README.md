@@ -15,45 +15,45 @@ metal-only as revision A1, which adds two changes through the spare cells.
 
 ## Targets and results
 
-Every figure below comes from one `make signoff SIGNOFF_FLAGS=--record` on a
+Every A0 figure below comes from one `make signoff SIGNOFF_FLAGS=--record` on a
 clean checkout of commit 0b68225 with an empty build folder (run
 `release-1.4`, runs/signoff_release_1_4.rst), unless the last column names
 another run. The run rebuilt revision A0 from synthesis to GDS with the metal fill and
-signed it off; it was stopped at revision A1's ECO, which does not yet meet
-sign-off on this layout (Release 1.4, Open items). A1's figures below are
-from trials of its ECO on the working build fix-2 (runs/trellis_a53.rst,
-Revision A1). Timing, power and slew use the kit's
+signed it off, and was stopped at revision A1's ECO. A1's figures come from
+run `release-1.4-a1`: on the same build, with the checkout moved to commit
+14c6fe4 (a new relay placement in A1's ECO script), A1's steps of `make
+signoff` were run by hand and A1 was signed off. Timing, power and slew use the kit's
 standard-cell Liberty, revision 0.1.4, at `slow_1p08V_125C`,
 `typ_1p20V_25C` and `fast_1p32V_m40C`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 7.147 ns, setup uncertainty 0.21 ns | setup slack +0.0221 ns in A0, worst over corners and modes (func mode at the slow corner); shift mode +2.233 ns; A1 +0.018 ns (trial) | release-1.4; A1: trial a1-mux2 |
-| hold, slow and fast corners | 50 ps uncertainty | +0.0873 ns in A0 at the fast corner; at least +0.264 ns at the slow corner | release-1.4 |
-| data-path slew, every corner and mode | at most 0.50 ns (specification, Clocking, Data-path slew) | A0: sign-off's electrical check passed. A1: 6 pins over, worst 0.577 ns (open) | release-1.4; A1: trial a1-mux2 |
+| core clock, slow corner, 5% OCV | 7.147 ns, setup uncertainty 0.21 ns | setup slack +0.0221 ns in A0, worst over corners and modes (func mode at the slow corner); shift mode +2.233 ns; A1 +0.0195 ns on the same path (A1's change: +0.863 ns) | release-1.4; release-1.4-a1 |
+| hold, slow and fast corners | 50 ps uncertainty | +0.0873 ns in A0 and in A1 at the fast corner; at least +0.264 ns at the slow corner | release-1.4; release-1.4-a1 |
+| data-path slew, every corner and mode | at most 0.50 ns (specification, Clocking, Data-path slew) | sign-off's electrical check passed in A0 and in A1 (A1: worst 0.476 ns at the slow corner) | release-1.4; release-1.4-a1 |
 | fill and timing | not extracted by sign-off | with every fill shape taken as a grounded wire (an upper bound of the fill's effect): setup at the slow corner +0.0103 ns in func mode (+1.99 ns in shift); hold at least +0.2932 ns at the slow corner and +0.0883 ns at the fast corner, in A0 | `make fill-timing` of A0 on the release-1.4 build (runs/fill_timing_1_4) |
 | `axi_clk` against `clk` at the pins | no synchronizer between the domains | `axi_clk` may arrive from -0.205 to +0.204 ns (fast corner; slow -0.619 to +0.603 ns, typical -0.353 to +0.361 ns), integration notes, Clocks and resets | `make clock-window` on the release-1.4 package of A0 |
 | crosstalk | | not analysed: coupling is 133.9 pF of the 398.6 pF of signal wire capacitance (33.6%) in sign-off's slow-corner extraction of A0 | `scripts/spef_coupling.py` on release-1.4 |
-| throughput | one symbol per 13 cycles | 13,000 cycles per 1,000 symbols | release-1.4, bench `workload`; `make a1-bench` for A1 |
-| latency, equalizer output to decoded bits | at most 297 symbols, equal in both revisions | 290 symbols in A0 and in A1's RTL bench | release-1.4, bench `workload`; `make a1-bench` |
-| decoded bits | the ATSC A/53 trellis code, correct after lock | 0 wrong bits in 262,893 decoded outputs of the workload (full field, multipath, 25 dB); 0 wrong bits in the 828 data symbols of case `a53` (A/53 code, no echo, no noise); in A0, and in A1's RTL bench | release-1.4, bench `workload` and `adapt,case=a53`; `make a1-bench` |
+| throughput | one symbol per 13 cycles | 13,000 cycles per 1,000 symbols in A0 and in A1 | release-1.4, release-1.4-a1, bench `workload` |
+| latency, equalizer output to decoded bits | at most 297 symbols, equal in both revisions | 290 symbols in A0 and in A1 | release-1.4, release-1.4-a1, bench `workload` |
+| decoded bits | the ATSC A/53 trellis code, correct after lock | 0 wrong bits in 262,893 decoded outputs of the workload (full field, multipath, 25 dB); 0 wrong bits in the 828 data symbols of case `a53` (A/53 code, no echo, no noise); in A0 and in A1 | release-1.4, release-1.4-a1, bench `workload` and `adapt,case=a53` |
 | size | about 31,000 cells | 42,773 logic cells at 64 feedback taps (corrected plan: about 43,000); 88,552 cells written by synthesis, single buffers included | release-1.4 (size) |
 | outline | about 1.6:1, 53%; die at most 2,700,000 um2 | 2026.56 x 1266.30 um core, 1.600:1, 52.9%; die 2,638,181 um2 | release-1.4, `make targets` |
 | clock trees | balanced within 150 ps at the slow corner | clk 2.011 ns, axi_clk 1.989 ns, 15 ps apart | release-1.4, `make targets` |
 | spare cells | 2 to 3% of cell area, a group within 80 um of every flop | 150 groups, 2.63%, farthest flop 77.5 um | release-1.4, `make targets` |
 | scan | full scan and clock gating | 7 chains on clk, 1 on axi_clk, all shift clean, equal to the flow's chain report | release-1.4, `make scan-shift` |
 | layers | signals Metal1 to Metal5, grid on Metal5 and TopMetal1 | routing check passed | release-1.4 |
-| static IR drop | 3% per rail | 0.20% (2.42 mV) in A0 at 61.2 mW, 0.20% in A1 | release-1.4 |
-| DRC, LVS | clean | A0: 0 DRC violations with the extra rules, LVS match, with fill | release-1.4 |
-| Metal1 density | kit: global 35 to 60% (M1.j, M1.k), every 800 um window 25 to 75% (M1Fil.h, M1Fil.k) | A0 38.65%, A1 38.63% (trial) | release-1.4, fill stage (the kit's density deck) |
-| Metal2 density | as Metal1 (M2.j, M2.k, M2Fil.h, M2Fil.k) | A0 35.92%, A1 35.84% (trial) | release-1.4, fill stage |
-| Metal3 density | as Metal1 (M3.j, M3.k, M3Fil.h, M3Fil.k) | A0 38.89%, A1 38.80% (trial) | release-1.4, fill stage |
-| Metal4 density | as Metal1 (M4.j, M4.k, M4Fil.h, M4Fil.k) | A0 36.74%, A1 36.63% (trial) | release-1.4, fill stage |
-| Metal5 density | as Metal1 (M5.j, M5.k, M5Fil.h, M5Fil.k) | A0 47.61%, A1 47.44% (trial) | release-1.4, fill stage |
+| static IR drop | 3% per rail | 0.20% (2.42 mV) in A0 at 61.2 mW, 0.20% (2.42 mV) in A1 at 61.2 mW | release-1.4; release-1.4-a1 |
+| DRC, LVS | clean | 0 DRC violations with the extra rules, LVS match, with fill, in A0 and in A1 | release-1.4; release-1.4-a1 |
+| Metal1 density | kit: global 35 to 60% (M1.j, M1.k), every 800 um window 25 to 75% (M1Fil.h, M1Fil.k) | A0 38.65%, A1 38.64% | release-1.4, release-1.4-a1, fill stage (the kit's density deck) |
+| Metal2 density | as Metal1 (M2.j, M2.k, M2Fil.h, M2Fil.k) | A0 35.92%, A1 35.87% | release-1.4, fill stage |
+| Metal3 density | as Metal1 (M3.j, M3.k, M3Fil.h, M3Fil.k) | A0 38.89%, A1 38.82% | release-1.4, fill stage |
+| Metal4 density | as Metal1 (M4.j, M4.k, M4Fil.h, M4Fil.k) | A0 36.74%, A1 36.68% | release-1.4, fill stage |
+| Metal5 density | as Metal1 (M5.j, M5.k, M5Fil.h, M5Fil.k) | A0 47.61%, A1 47.53% | release-1.4, fill stage |
 | TopMetal1 density | kit: global 25 to 70% (TM1.c, TM1.d) | A0 42.43%, A1 keeps A0's | release-1.4, fill stage |
-| A1: metal-only | no cell added, moved or resized; GDS differs only on metal, via and fill | not signed off on this layout: the best trial uses 122 spare cells from 41 groups and meets setup (+0.018 ns), but leaves 6 pins over the slew limit and one antenna net (ratio 209); an earlier trial with the script of 0b68225 passed frozen (9 of 9) and its layers differed only on metal, via and fill (14 layers) | trials a1-0b68225 and a1-mux2 (runs/trellis_a53.rst) |
+| A1: metal-only | no cell added, moved or resized; GDS differs only on metal, via and fill | 128 spare cells from 53 groups, no cell added, moved or resized; frozen passed (9 of 9); the GDS differs from A0's on 14 metal, via and fill layers and on no other (`make layer-compare`, 40 layers) | release-1.4-a1 |
 
-Every 800 um window rule on the block's layers passes in A0 and in A1's trial (the
+Every 800 um window rule on the block's layers passes in A0 and in A1 (the
 kit's deck lists none). The kit's density rules on TopMetal2, Activ and
 GatPoly belong to the chip, which fills those layers; the block's GDS breaks
 TM2.c (no TopMetal2 fill) and AFil.g, as in release 1.3. The sign-off
@@ -68,8 +68,8 @@ Clock tree), unchanged.
 
 | figure | target | release 1.4 | run |
 |---|---|---|---|
-| clock power, typical corner, workload | at most 20 mW | A0 13.20 mW | release-1.4, sign-off power |
-| total power | at most 67 mW | A0 61.17 mW | release-1.4, sign-off power |
+| clock power, typical corner, workload | at most 20 mW | A0 13.20 mW, A1 13.21 mW | release-1.4, release-1.4-a1, sign-off power |
+| total power | at most 67 mW | A0 61.17 mW, A1 61.18 mW | release-1.4, release-1.4-a1, sign-off power |
 | `clk` insertion delay, slow corner | | 2.011 ns | release-1.4, sign-off clocks |
 | `axi_clk` insertion delay, slow corner | | 1.989 ns | release-1.4, sign-off clocks |
 | skew within `clk`, slow corner | at most 0.45 ns | 0.342 ns | release-1.4, `make targets` |
@@ -99,8 +99,8 @@ differs only in the decoder's trellis code; the layout is new.
 
 ## Release 1.4
 
-This is release 1.4 of Vauxite-TEQ: revision A0 is signed off, revision A1
-is not yet closed on its layout. Its decoder decodes
+This is release 1.4 of Vauxite-TEQ: revisions A0 and A1 are signed off on
+a new layout. Its decoder decodes
 the trellis code of ATSC A/53 Part 2; releases 1.0 to 1.3 decoded another
 4-state code, so a standard broadcast came out with about one data symbol in
 nine wrong, while every comparison with the reference model passed
@@ -121,10 +121,15 @@ What changed from release 1.3:
   `+test=adapt +case=a53`, and fails on the release 1.3 RTL (93 of 1664
   outputs differ). The case `threshold` runs at 13 dB, where revision A1's
   decisions differ from A0's again. Two model tests check A/53's encoder.
-- A0 was laid out again by the whole flow from synthesis. A1's metal-only
-  ECO (`eco/a1_eco.tcl`, `eco/a1.patch`) was run on the new A0 database in
-  trials; its relays may now also be spare `sg13g2_mux2_1` cells with the
-  select tied low, but it does not yet meet sign-off (below).
+- A0 was laid out again by the whole flow from synthesis, and A1 again by
+  its metal-only ECO (`eco/a1_eco.tcl`, `eco/a1.patch`) on the new A0
+  database. The ECO now places the change's gates first and then relays
+  every load that lies beyond its driver's reach (x plus y, from 100 um for
+  an `sg13g2_a21oi_1` to 260 um for an `sg13g2_inv_1`) through the chain
+  of free spare `sg13g2_inv_1`, `sg13g2_mux2_1` (select tied low) or
+  `sg13g2_nand2_1` (both inputs on the net) with the least estimated delay.
+  The relay script of release 1.3 left 15 pins over the 0.50 ns slew limit
+  and an antenna violation on this layout.
 - The routed-block ECO sizes up to `sg13g2_buf_8` the buffers that its slew
   repair adds on paths below 0.3 ns of setup slack (`flow/eco_repair.tcl`,
   `ECO_SIZE_CELL`, `ECO_SIZE_SLACK`): two `sg13g2_buf_1` on a long wire had
@@ -149,15 +154,21 @@ with an empty build folder (run release-1.4, runs/signoff_release_1_4.rst):
 passed` with its record written, and was stopped when it reached A1's ECO.
 On the same build, A0's hand-off package read back at all three corners,
 with its bad input rejected, and `make targets`, `make clock-slew` and `make
-scan-shift` passed. `signoff run --release` was not run for this release.
+scan-shift` passed.
 
-Revision A1 is not signed off on the new layout. Its RTL bench passes
-(`make a1-bench`), and its ECO applies on the new A0 database (frozen 9 of 9
-in a trial), but the relays through the spare cells leave 6 pins over the
-0.50 ns slew limit (worst 0.577 ns) and one antenna net (runs/trellis_a53.rst,
-Revision A1). Release 1.4 therefore hands off A0 alone; A1's package, its
-layer comparison and `make checks` (which compares the two revisions) were
-not produced on the release build.
+Revision A1 was then built and signed off on the same build (run
+release-1.4-a1, runs/signoff_release_1_4.rst, Revision A1): with the
+checkout moved to commit 14c6fe4, whose changes from 0b68225 are A1's ECO
+script, `eco/eco.mk` and documents, the steps of `make signoff` that follow
+A0's sign-off were run one by one. `make handoff-a1` built A1 with 128 spare
+cells from 53 groups, no cell added, moved or resized and no antenna
+violation, wrote its package, and its layer comparison with A0 passed (14
+metal, via and fill layers differ, no other). `signoff run
+signoff/vauxite_a1.toml --record` printed `SIGNOFF PASS vauxite_a1: 30
+passed`, A1's package read back at all three corners, and `make checks`
+passed with its bad-input tests. Last, `signoff run --release` passed on
+both revisions against the records just written (`SIGNOFF PASS vauxite: 30
+passed`, `SIGNOFF PASS vauxite_a1: 31 passed`, record 17 of 17 each).
 
 The earlier runs of this release are recorded in runs/runs.csv and
 runs/trellis_a53.rst: release-1.4-first (commit afe9fbe, stopped after the
@@ -168,8 +179,8 @@ release-1.4-fourth (77c16f4, stopped when the pins' keep-out stopped on the
 supply pins).
 
 A0 was built anew, so no ECO script or patch of the release 1.3 layout is
-left behind: A1's patch is unchanged and its ECO script was extended (relay
-cells). The trial of
+left behind: A1's patch is unchanged and its ECO script places its relays
+anew. The trial of
 A1's change 1 (`make a1-trial`, `eco/a1_change1_trial.tcl`) stays outside
 the build and CI; its record (runs/a1_trial_eco.rst) is of the routed
 database of commit 9b00e07, and it was not run on this layout.
@@ -187,8 +198,7 @@ adf1400.
 
 ## Open items
 
-These items stay open at the release. Revision A1 is a sign-off miss; none
-of the others is.
+These items stay open at the release. None of them is a sign-off miss.
 
 - Crosstalk delay and noise were not analysed. Neither the flow nor sign-off
   computes them; coupling is 33.6% of the signal wire capacitance in
@@ -199,14 +209,6 @@ of the others is.
   and +0.0103 ns with every fill shape taken as grounded. A later clock
   target for the lanes' gated tap branches, worked out in release 1.3, was not built
   (runs/liberty_1_3.rst).
-- Revision A1 is not signed off on the release 1.4 layout. Its ECO's relays
-  through the spare cells leave 6 pins over the 0.50 ns slew limit (worst
-  0.577 ns, on wires between the change's gates near the read data and one
-  relay hop) and one antenna net (ratio 209 on Metal4) in the best trial;
-  spare groups stand on a grid clear of the macros, and the inverters near
-  the saturation tree run out. A1's package, the A0/A1 layer comparison and
-  `make checks` were not produced on the release build
-  (runs/trellis_a53.rst, Revision A1).
 - A setup repair in the routed-block ECO was tried and left out: on the
   release 1.2 layout it made sign-off's worst slack worse (-0.221 to
   -0.354 ns), since the nets that it changed were rerouted longer than its
@@ -217,9 +219,8 @@ of the others is.
 - Sign-off does not extract the fill. Its effect is bounded by `make
   fill-timing` with every fill shape taken as grounded; the floating fill was
   not extracted.
-- Metal2 passes its global density minimum by little (A0 35.92%, A1 35.84% in
-  its trial, against 35%), with the 10 um die margin filled since this
-  release.
+- Metal2 passes its global density minimum by little (A0 35.92%, A1 35.87%,
+  against 35%), with the 10 um die margin filled since this release.
 - The SRAM clock pins sit at the leaf level of their interface registers,
   and the repair after the tree adds hold buffers in front of the SRAM
   inputs. An earlier tap, which the review suggested, was not tried
