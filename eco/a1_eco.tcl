@@ -178,8 +178,6 @@ puts "A1: [llength $spares] free spare cells"
 # An a21oi or nor2 whose other inputs stay tied low serves as an inverter where no inv_1 is near.
 set choices [dict create \
   inv   {{sg13g2_inv_1 A Y 0} {sg13g2_a21oi_1 B1 Y 15} {sg13g2_nor2_1 A Y 15}} \
-  relay {{sg13g2_inv_1 A Y 0} {sg13g2_mux2_1 A0 X 20}} \
-  turn  {{sg13g2_inv_1 A Y 0}} \
   nand2 {{sg13g2_nand2_1 {A B} Y 0}} \
   nor2  {{sg13g2_nor2_1 {A B} Y 0}} \
   xor2  {{sg13g2_xor2_1 {A B} X 0}} \
@@ -504,7 +502,7 @@ while {[llength $terms] > 1} {
 }
 
 # Keep the flag where the tree ends, as a net that reads 1 on a pulse.
-# The tree has a gate on every level while the clear strobe and the read data need only wire, so the flag sits
+# The tree has a gate on every level while the clear strobe and the read data need only relays, so the flag sits
 # at the tree's end rather than at the clear strobe: there the lanes' pulses reached it 0.13 ns late at the slow
 # corner on the release 1.2 clock tree.
 lassign [lindex $terms 0] root root_high
