@@ -299,8 +299,8 @@ filled and Metal1 fills at 0.42 um:
      - 34.0%
 
 Every global and window rule on Metal1 to Metal5 and TopMetal1 passes in
-A0 and in A1's trial on the release 1.4 layout, so the chip's density plan needs no share from the block on
-those layers. Metal2 passes by little (A0 35.92% against 35%). Activ (34.0% in
+A0 and in A1 on the release 1.4 layout, so the chip's density plan needs no share from the block on
+those layers. Metal2 passes by little (A0 35.92%, A1 35.87%, against 35%). Activ (34.0% in
 release 1.4; AFil.g) and TopMetal2 (0%, TM2.c)
 break the kit's rules in the block's GDS and are left to the chip: TopMetal2
 fill over the block, and Activ and GatPoly fill, which the block does not

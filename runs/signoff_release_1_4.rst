@@ -110,6 +110,29 @@ for hold, func mode): the hold stage's inputs ``u_eq.u_loop.fed_back[0..7]``
 bit 3 of the read data +3.162 ns; hold +0.202 ns at worst
 (``fed_back[6]``). The block's worst paths in A1 are A0's.
 
+Clean run of both revisions
+---------------------------
+
+Run release-1.4-full is one ``make signoff SIGNOFF_FLAGS=--record`` on a
+fresh clone of commit 14c6fe4 with an empty build folder, on 8 threads
+(beside other runs during its first 45 minutes). It rebuilt A0 from
+synthesis and A1 from A0's final database, and its A1 ECO took the same 128
+spare cells:
+
+.. code-block:: text
+
+   SIGNOFF PASS vauxite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record     (1 h 49 min)
+   layer-compare: PASS, 40 layers, 14 metal, via or fill layers differ, no base layer differs
+   SIGNOFF PASS vauxite_a1: 30 passed; not applicable: rebuilt, levels, faults, record          (2 h 43 min)
+   handoff-readback: PASS, corners slow typ fast of build/handoff
+   handoff-readback: PASS, corners slow typ fast of build/handoff/a1
+   own checks: PASS
+   own checks on bad inputs: PASS
+   exit 0                                                                                       (2 h 57 min)
+
+The records that it wrote to ``runs/signoff.csv`` equal those of runs
+release-1.4 and release-1.4-a1, figure for figure.
+
 Sign-off's figures
 ------------------
 

@@ -257,3 +257,7 @@ flag's input has +2.055 ns and the read data +3.162 ns; the change's worst
 hold at the fast corner is +0.202 ns (``fed_back[6]`` from the mapper's
 mean). A1's worst paths over the whole block are A0's (setup +0.0195 ns at
 ``lane_sum[27]``, hold +0.0873 ns).
+
+A clean ``make signoff`` of commit 14c6fe4 (run release-1.4-full,
+runs/signoff_release_1_4.rst) then signed off both revisions in one run,
+with the same figures.

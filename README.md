@@ -22,7 +22,11 @@ another run. The run rebuilt revision A0 from synthesis to GDS with the metal fi
 signed it off, and was stopped at revision A1's ECO. A1's figures come from
 run `release-1.4-a1`: on the same build, with the checkout moved to commit
 14c6fe4 (a new relay placement in A1's ECO script), A1's steps of `make
-signoff` were run by hand and A1 was signed off. Timing, power and slew use the kit's
+signoff` were run by hand and A1 was signed off. A third run,
+`release-1.4-full`, one `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of 14c6fe4 with an empty build folder, signed off both revisions
+and wrote the same sign-off figures (its `runs/signoff.csv` equals the
+committed one). Timing, power and slew use the kit's
 standard-cell Liberty, revision 0.1.4, at `slow_1p08V_125C`,
 `typ_1p20V_25C` and `fast_1p32V_m40C`.
 
@@ -185,11 +189,17 @@ A1's change 1 (`make a1-trial`, `eco/a1_change1_trial.tcl`) stays outside
 the build and CI; its record (runs/a1_trial_eco.rst) is of the routed
 database of commit 9b00e07, and it was not run on this layout.
 
-To rebuild A0, clone the repository at commit 0b68225 or a later commit,
-make `build/` an empty folder (or a link to one on a larger disk) and run
-`make signoff`. It signs off A0 (in run release-1.4, within 1 h 55 min on 8
-threads) and writes its package to `build/handoff`; it then builds A1, whose sign-off fails on
-this layout as described above.
+To rebuild both revisions, clone the repository at commit 14c6fe4 or a
+later commit, make `build/` an empty folder (or a link to one on a larger
+disk) and run `make signoff`. In run release-1.4-full (commit 14c6fe4, 8
+threads, beside other runs during its first 45 minutes) it printed `SIGNOFF
+PASS vauxite: 29 passed` after 1 h 49 min and `SIGNOFF PASS vauxite_a1: 30
+passed` after 2 h 43 min, read back both packages (`build/handoff` and
+`build/handoff/a1`) and passed `make checks` with its bad-input tests, and
+ended with status 0 after 2 h 57 min. Later commits change A1's ECO script
+in comments and two cell choices that it no longer reads (4502f38: the ECO
+step on the working build gave the same spare cells and the same log) and
+documents.
 
 Release 1.3 (the earlier trellis code) can still be rebuilt from commit
 b1c5629 in the same way (runs/signoff_release_1_3.rst), release 1.2 from
