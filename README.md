@@ -184,7 +184,8 @@ supply pins).
 
 A0 was built anew, so no ECO script or patch of the release 1.3 layout is
 left behind: A1's patch is unchanged and its ECO script places its relays
-anew. The trial of
+anew (the script's release 1.3 relays run at commit b1c5629, on that
+release's layout). The trial of
 A1's change 1 (`make a1-trial`, `eco/a1_change1_trial.tcl`) stays outside
 the build and CI; its record (runs/a1_trial_eco.rst) is of the routed
 database of commit 9b00e07, and it was not run on this layout.
