@@ -220,6 +220,26 @@ platform's folder (revision 0.1.3), each with its own output folder:
 
 With the fill grounded, A0's worst setup path keeps +0.0103 ns.
 
+``make fill-timing FILL_TIMING_VARIANT=a1`` of A1 on the build of run
+release-1.4-full (runs/fill_timing_1_4, a1_summary.txt), after that run had
+ended:
+
+.. code-block:: text
+
+   A1, Liberty 0.1.4                          setup      hold
+   fast corner, func mode, fill grounded 0    3.3539     0.0873
+   fast corner, func mode, fill grounded 1    3.3237     0.0885
+   fast corner, shift mode, fill grounded 0   5.1417     0.0874
+   fast corner, shift mode, fill grounded 1   5.0600     0.0885
+   slow corner, func mode, fill grounded 0    0.0195     0.2645
+   slow corner, func mode, fill grounded 1    0.0077     0.2892
+   slow corner, shift mode, fill grounded 0   2.2332     0.2645
+   slow corner, shift mode, fill grounded 1   1.9898     0.2893
+
+With A1's fill grounded, the worst setup path (A0's, at ``lane_sum[27]``)
+keeps +0.0077 ns; the recursion loop, which holds A1's change, keeps
++0.2710 ns at its worst endpoint.
+
 Window of axi_clk
 -----------------
 

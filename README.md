@@ -35,7 +35,7 @@ standard-cell Liberty, revision 0.1.4, at `slow_1p08V_125C`,
 | core clock, slow corner, 5% OCV | 7.147 ns, setup uncertainty 0.21 ns | setup slack +0.0221 ns in A0, worst over corners and modes (func mode at the slow corner); shift mode +2.233 ns; A1 +0.0195 ns on the same path (A1's change: +0.863 ns) | release-1.4; release-1.4-a1 |
 | hold, slow and fast corners | 50 ps uncertainty | +0.0873 ns in A0 and in A1 at the fast corner; at least +0.264 ns at the slow corner | release-1.4; release-1.4-a1 |
 | data-path slew, every corner and mode | at most 0.50 ns (specification, Clocking, Data-path slew) | sign-off's electrical check passed in A0 and in A1 (A1: worst 0.476 ns at the slow corner) | release-1.4; release-1.4-a1 |
-| fill and timing | not extracted by sign-off | with every fill shape taken as a grounded wire (an upper bound of the fill's effect): setup at the slow corner +0.0103 ns in func mode (+1.99 ns in shift); hold at least +0.2932 ns at the slow corner and +0.0883 ns at the fast corner, in A0 | `make fill-timing` of A0 on the release-1.4 build (runs/fill_timing_1_4) |
+| fill and timing | not extracted by sign-off | with every fill shape taken as a grounded wire (an upper bound of the fill's effect): setup at the slow corner +0.0103 ns in func mode (+1.99 ns in shift); hold at least +0.2932 ns at the slow corner and +0.0883 ns at the fast corner, in A0; in A1 setup +0.0077 ns (same path), hold at least +0.0885 ns | `make fill-timing` of A0 on the release-1.4 build and of A1 on the release-1.4-full build (runs/fill_timing_1_4) |
 | `axi_clk` against `clk` at the pins | no synchronizer between the domains | `axi_clk` may arrive from -0.205 to +0.204 ns (fast corner; slow -0.619 to +0.603 ns, typical -0.353 to +0.361 ns), integration notes, Clocks and resets | `make clock-window` on the release-1.4 package of A0 |
 | crosstalk | | not analysed: coupling is 133.9 pF of the 398.6 pF of signal wire capacitance (33.6%) in sign-off's slow-corner extraction of A0 | `scripts/spef_coupling.py` on release-1.4 |
 | throughput | one symbol per 13 cycles | 13,000 cycles per 1,000 symbols in A0 and in A1 | release-1.4, release-1.4-a1, bench `workload` |
@@ -217,7 +217,8 @@ These items stay open at the release. None of them is a sign-off miss.
   and analysis).
 - Setup margin is thin: A0's worst path ends at
   `u_eq.g_feedforward[2].u_lane.lane_sum[27]` with +0.0221 ns in sign-off
-  and +0.0103 ns with every fill shape taken as grounded. A later clock
+  and +0.0103 ns with every fill shape taken as grounded (A1: +0.0195 ns
+  and +0.0077 ns). A later clock
   target for the lanes' gated tap branches, worked out in release 1.3, was not built
   (runs/liberty_1_3.rst).
 - A setup repair in the routed-block ECO was tried and left out: on the
