@@ -21,30 +21,41 @@ The constraints take each ``axi_clk`` edge to reach its pin together with the
 so the chip must deliver ``axi_clk`` within this window around that edge (a
 negative figure is an earlier ``axi_clk`` edge). It comes from the worst setup
 and hold slack of the paths between the two clocks at each corner, with the
-constraints' uncertainty and derates, in a flat timing run of the release 1.4
-package's netlist and SPEF with its functional constraints (``make
-clock-window``):
+constraints' uncertainty and derates, in a flat timing run of each
+revision's release 1.4 package (netlist, SPEF and functional constraints,
+``make clock-window``). Revision A1 adds paths between the clocks (a STATUS
+read's clear strobe into the saturation flag, the flag into bit 3 of the
+read data); the window is bound by the same paths in both revisions:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``axi_clk`` at its pin, against ``clk``
+     - A0
+     - A1
+     - both revisions
      - bound by
    * - slow
      - -0.619 to +0.603 ns
-     - hold of ``axi_clk`` to ``clk`` (early), hold of ``clk`` to ``axi_clk`` (late)
+     - -0.618 to +0.605 ns
+     - -0.618 to +0.603 ns
+     - hold of ``axi_clk`` to ``clk`` at ``u_align.skew_in_use[3]`` (early),
+       hold of ``clk`` to ``axi_clk`` at ``u_regs.s_axi_rdata[23]`` (late)
    * - typical
+     - -0.353 to +0.361 ns
+     - -0.353 to +0.362 ns
      - -0.353 to +0.361 ns
      - the same
    * - fast
      - -0.205 to +0.204 ns
+     - -0.205 to +0.204 ns
+     - -0.205 to +0.204 ns
      - the same
 
-Over all three corners that is -0.205 to +0.204 ns. The Liberty views of the package hold
-only the ports' arcs, so a chip timed with them never checks the paths
-between the two clocks; only a flat timing run with the block's netlist and
-SPEF does.
+Over all three corners and both revisions that is -0.205 to +0.204 ns. The
+Liberty views of the package hold only the ports' arcs, so a chip timed with
+them never checks the paths between the two clocks; only a flat timing run
+with the block's netlist and SPEF does.
 
 ``rst_n`` and ``axi_rst_n`` can be asserted at any time. Each passes a
 two-flop synchronizer in its own domain, and both clocks must run while a

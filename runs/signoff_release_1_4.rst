@@ -251,6 +251,51 @@ Window of axi_clk
    clock-window: typ axi_clk may reach its pin from -0.353 ns to +0.361 ns against clk
    clock-window: fast axi_clk may reach its pin from -0.205 ns to +0.204 ns against clk
 
+Run clock-window-a1-1.4 is ``make clock-window`` on A1's package of run
+release-1.4-a1 (``HANDOFF_DIR`` set to that build's ``handoff/a1``, checkout
+at commit 120037d, whose ``scripts/clock_window.tcl`` and
+``scripts/handoff.mk`` are those of 14c6fe4), 4 threads, about 30 s:
+
+.. code-block:: text
+
+   clock-window: slow setup clk -> axi_clk +3.1553 ns at u_regs.s_axi_rdata[6]$_DFFE_PN0P_/D
+   clock-window: slow hold clk -> axi_clk +0.6046 ns at u_regs.s_axi_rdata[23]$_DFFE_PN0P_/D
+   clock-window: slow setup axi_clk -> clk +0.7220 ns at u_eq.coef_snapshot[11]$_DFF_PN0_/D
+   clock-window: slow hold axi_clk -> clk +0.6180 ns at u_align.skew_in_use[3]$_DFF_PN0_/D
+   clock-window: slow axi_clk may reach its pin from -0.618 ns to +0.605 ns against clk
+   clock-window: typ setup clk -> axi_clk +4.6206 ns at u_regs.s_axi_rdata[6]$_DFFE_PN0P_/D
+   clock-window: typ hold clk -> axi_clk +0.3617 ns at u_regs.s_axi_rdata[23]$_DFFE_PN0P_/D
+   clock-window: typ setup axi_clk -> clk +3.1715 ns at u_eq.coef_snapshot[11]$_DFF_PN0_/D
+   clock-window: typ hold axi_clk -> clk +0.3527 ns at u_align.skew_in_use[3]$_DFF_PN0_/D
+   clock-window: typ axi_clk may reach its pin from -0.353 ns to +0.362 ns against clk
+   clock-window: fast setup clk -> axi_clk +5.4668 ns at u_regs.s_axi_rdata[6]$_DFFE_PN0P_/D
+   clock-window: fast hold clk -> axi_clk +0.2039 ns at u_regs.s_axi_rdata[23]$_DFFE_PN0P_/D
+   clock-window: fast setup axi_clk -> clk +4.5314 ns at u_eq.u_snapshot_gate.u_gate/GATE
+   clock-window: fast hold axi_clk -> clk +0.2053 ns at u_align.skew_in_use[3]$_DFF_PN0_/D
+   clock-window: fast axi_clk may reach its pin from -0.205 ns to +0.204 ns against clk
+
+The four worst paths end at the same registers as A0's at every corner
+(the logs of A0's run above, in the same build, name the same endpoints;
+A0's slacks differ from A1's by at most 0.0023 ns). None ends at A1's new
+paths between the clocks, the saturation flag's input (``spare_065_0/D``,
+from the STATUS read's clear strobe) or bit 3 of the read data, so those
+paths have no less slack than the ones that bound the window; A1's change hold
+of +0.202 ns above is within ``clk`` (at ``fed_back[6]``). A1's window
+differs from A0's by at most 0.002 ns, and the window that holds for both
+revisions is the intersection:
+
+.. code-block:: text
+
+   corner    A0                     A1                     both
+   slow      -0.619 to +0.603 ns    -0.618 to +0.605 ns    -0.618 to +0.603 ns
+   typ       -0.353 to +0.361 ns    -0.353 to +0.362 ns    -0.353 to +0.361 ns
+   fast      -0.205 to +0.204 ns    -0.205 to +0.204 ns    -0.205 to +0.204 ns
+
+Over all corners and both revisions: -0.205 to +0.204 ns. The same command
+on the A1 package of run release-1.4-full, whose netlist, constraints and
+Liberty files equal those of release-1.4-a1 and whose SPEF files differ
+only in their date lines, printed the same 15 lines.
+
 On a copy of the package without ``vauxite_typ.spef`` it failed, as it
 should (working build fix-2):
 

@@ -36,7 +36,7 @@ standard-cell Liberty, revision 0.1.4, at `slow_1p08V_125C`,
 | hold, slow and fast corners | 50 ps uncertainty | +0.0873 ns in A0 and in A1 at the fast corner; at least +0.264 ns at the slow corner | release-1.4; release-1.4-a1 |
 | data-path slew, every corner and mode | at most 0.50 ns (specification, Clocking, Data-path slew) | sign-off's electrical check passed in A0 and in A1 (A1: worst 0.476 ns at the slow corner) | release-1.4; release-1.4-a1 |
 | fill and timing | not extracted by sign-off | with every fill shape taken as a grounded wire (an upper bound of the fill's effect): setup at the slow corner +0.0103 ns in func mode (+1.99 ns in shift); hold at least +0.2932 ns at the slow corner and +0.0883 ns at the fast corner, in A0; in A1 setup +0.0077 ns (same path), hold at least +0.0885 ns | `make fill-timing` of A0 on the release-1.4 build and of A1 on the release-1.4-full build (runs/fill_timing_1_4) |
-| `axi_clk` against `clk` at the pins | no synchronizer between the domains | `axi_clk` may arrive from -0.205 to +0.204 ns (fast corner; slow -0.619 to +0.603 ns, typical -0.353 to +0.361 ns), integration notes, Clocks and resets | `make clock-window` on the release-1.4 package of A0 |
+| `axi_clk` against `clk` at the pins | no synchronizer between the domains | `axi_clk` may arrive from -0.205 to +0.204 ns in both revisions (fast corner; slow -0.618 to +0.603 ns, typical -0.353 to +0.361 ns), integration notes, Clocks and resets | `make clock-window` on the release-1.4 packages of A0 and A1 |
 | crosstalk | | not analysed: coupling is 133.9 pF of the 398.6 pF of signal wire capacitance (33.6%) in sign-off's slow-corner extraction of A0 | `scripts/spef_coupling.py` on release-1.4 |
 | throughput | one symbol per 13 cycles | 13,000 cycles per 1,000 symbols in A0 and in A1 | release-1.4, release-1.4-a1, bench `workload` |
 | latency, equalizer output to decoded bits | at most 297 symbols, equal in both revisions | 290 symbols in A0 and in A1 | release-1.4, release-1.4-a1, bench `workload` |
