@@ -101,3 +101,4 @@ release-1.4-full,2026-12-26,14c6fe4 clean checkout build,make signoff SIGNOFF_FL
 ci-trial-c135c7e,2026-12-26,c135c7e clean clone,.ci/run with an empty HOME,,,,,,,8 passed 0 failed in 662 s
 fill-timing-a1-1.4,2026-12-26,release-1.4-full build (14c6fe4),make fill-timing FILL_TIMING_VARIANT=a1,0.0077,,0.0885,,,,"fill grounded: setup slow func +0.0077 (lane_sum[27]), shift +1.9898; hold fast +0.0885; signal capacitance slow 402.6 -> 452.9 pF; 4 min 51 s on 8 threads"
 clock-window-a1-1.4,2026-12-26,release-1.4-a1 package (14c6fe4),make clock-window HANDOFF_DIR=<build>/handoff/a1,,,,,,,"axi_clk window of A1: slow -0.618 to +0.605, typ -0.353 to +0.362, fast -0.205 to +0.204 ns; bound by the same endpoints as A0 (s_axi_rdata[23], skew_in_use[3]); both revisions -0.205 to +0.204 ns; release-1.4-full's A1 package gave the same lines"
+ci-trial-5918b98,2026-12-26,5918b98 clean clone,.ci/run with an empty HOME,,,,,,,8 passed 0 failed in 614 s
