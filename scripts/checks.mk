@@ -10,7 +10,7 @@ LATENCY_A1_RUNS ?= build/signoff/vauxite_a1/bench
 CHECK_CASES = tests/cases/checks
 
 # The block is closed flat as one level, so flat timing across a hierarchy has no check of its own
-OWN_CHECKS = scan-shift x-after-reset targets latency-equal clock-slew layer-compare fill-density
+OWN_CHECKS = scan-shift x-after-reset targets latency-equal clock-slew layer-compare fill-density antenna
 OWN_DETECTS = $(addsuffix -detects,$(OWN_CHECKS))
 
 export CHECKS_BUILD
@@ -66,6 +66,22 @@ fill-density:
 	    $$(ls $(FILL_DENSITY_REPORTS)/$$variant/fill_density/*.lyrdb 2>/dev/null | head -1) || status=1; \
 	done; exit $$status
 
+# Antenna ratios on both revisions' GDS, with the memories' own wires and gates, where a diode or a driver
+# protects only the layers from the one that joins it upward. The two decks run side by side.
+ANTENNA_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/vauxite
+ANTENNA_VARIANTS ?= eco a1
+antenna:
+	@mkdir -p $(CHECKS_BUILD)/antenna
+	@for variant in $(ANTENNA_VARIANTS); do \
+	  echo "antenna: $$variant, $(ANTENNA_RESULTS)/$$variant/6_final.gds"; \
+	  $(PYTHON) scripts/antenna_strict.py $(ANTENNA_RESULTS)/$$variant/6_final.gds $(CHECKS_BUILD)/antenna/$$variant \
+	    > $(CHECKS_BUILD)/antenna/$$variant.log 2>&1 & \
+	done; wait; \
+	status=0; for variant in $(ANTENNA_VARIANTS); do \
+	  echo "antenna: $$variant"; cat $(CHECKS_BUILD)/antenna/$$variant.log; \
+	  tail -n 20 $(CHECKS_BUILD)/antenna/$$variant.log | grep -q "^antenna: PASS" || status=1; \
+	done; exit $$status
+
 # Each target below passes only when its check rejects a bad input
 scan-shift-detects:
 	@mkdir -p $(CHECKS_BUILD)
@@ -116,3 +132,20 @@ fill-density-detects:
 	  $(CHECK_CASES)/fill_density_1_0/density.lyrdb > $(CHECKS_BUILD)/fill_density_detects.log 2>&1
 	grep "^fill-density: FAIL M2Fil.h on Metal2: " $(CHECKS_BUILD)/fill_density_detects.log
 	grep "^fill-density: FAIL M3.j on Metal3" $(CHECKS_BUILD)/fill_density_detects.log
+
+# A gate under a 40 um2 Metal2 plate whose diode joins it only on Metal3, which the kit's own deck passes;
+# the same layout with the diode joined on Metal1 must pass, and a missing GDS must fail
+antenna-detects:
+	@mkdir -p $(CHECKS_BUILD)
+	rm -rf $(CHECKS_BUILD)/antenna_cases
+	klayout -b -r scripts/antenna_cases.py -rd out_dir=$(CHECKS_BUILD)/antenna_cases
+	! $(PYTHON) scripts/antenna_strict.py $(CHECKS_BUILD)/antenna_cases/diode_on_metal3.gds \
+	  $(CHECKS_BUILD)/antenna_cases/metal3 > $(CHECKS_BUILD)/antenna_detects.log 2>&1
+	grep -E "^antenna: FAIL Ant.b_Metal2: 1 gates" $(CHECKS_BUILD)/antenna_detects.log
+	grep -E "^  gate at \(1.00, 0.50\) um, ratio 308.9" $(CHECKS_BUILD)/antenna_detects.log
+	$(PYTHON) scripts/antenna_strict.py $(CHECKS_BUILD)/antenna_cases/diode_on_metal1.gds \
+	  $(CHECKS_BUILD)/antenna_cases/metal1 > $(CHECKS_BUILD)/antenna_detects_joined.log 2>&1
+	grep "^antenna: PASS" $(CHECKS_BUILD)/antenna_detects_joined.log
+	! $(PYTHON) scripts/antenna_strict.py $(CHECKS_BUILD)/antenna_cases/missing.gds \
+	  $(CHECKS_BUILD)/antenna_cases/missing > $(CHECKS_BUILD)/antenna_detects_missing.log 2>&1
+	grep "^antenna: FAIL, no GDS at" $(CHECKS_BUILD)/antenna_detects_missing.log
