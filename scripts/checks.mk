@@ -10,7 +10,7 @@ LATENCY_A1_RUNS ?= build/signoff/vauxite_a1/bench
 CHECK_CASES = tests/cases/checks
 
 # The block is closed flat as one level, so flat timing across a hierarchy has no check of its own
-OWN_CHECKS = scan-shift x-after-reset targets latency-equal clock-slew layer-compare fill-density antenna
+OWN_CHECKS = scan-shift x-after-reset output-phase targets latency-equal clock-slew layer-compare fill-density antenna
 OWN_DETECTS = $(addsuffix -detects,$(OWN_CHECKS))
 
 export CHECKS_BUILD
@@ -41,6 +41,10 @@ scan-shift:
 # Four-state simulation of the RTL through both resets
 x-after-reset:
 	scripts/x_after_reset.sh
+
+# Slot phase of every output, counted from the core reset's release
+output-phase:
+	scripts/output_phase.sh
 
 # Outline, clock tree and spare targets
 targets:
@@ -96,6 +100,12 @@ x-after-reset-detects:
 	@mkdir -p $(CHECKS_BUILD)
 	! scripts/x_after_reset.sh $(CHECK_CASES)/x_after_reset_held_valid.patch > $(CHECKS_BUILD)/x_after_reset_detects.log 2>&1
 	grep "^x-after-reset: be_valid is X or Z" $(CHECKS_BUILD)/x_after_reset_detects.log
+
+output-phase-detects:
+	@mkdir -p $(CHECKS_BUILD)
+	! scripts/output_phase.sh tests/faults/release_phase_early.patch > $(CHECKS_BUILD)/output_phase_detects.log 2>&1
+	grep "^ERROR: be_valid in slot phase 3 of the count from the rst_n release, expected phase 4" \
+	  $(CHECKS_BUILD)/output_phase_detects.log | head -1
 
 targets-detects:
 	@mkdir -p $(CHECKS_BUILD)

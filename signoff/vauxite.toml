@@ -17,3 +17,10 @@ max = 67
 synth = "build/flow/results/ihp-sg13g2/vauxite/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/vauxite/eco/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/vauxite/eco/6_final.gds"
+
+# Decisions released one clk cycle early: the main bench takes the slot phase from the first output,
+# the output phase bench from the core reset's release
+[[fault]]
+patch = "tests/faults/release_phase_early.patch"
+command = "make output-phase"
+says = "be_valid in slot phase 3"

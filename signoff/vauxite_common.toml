@@ -126,3 +126,9 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V
 [[corner]]
 name = "fast_1p32V_m40C"
 lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# Output slot phase across core resets
+[[extra_bench]]
+top = "vauxite_output_phase_tb"
+files = ["tb/axi_lite_master.sv", "tests/output_phase_tb.sv"]
+plusargs = ["+seed=1"]
