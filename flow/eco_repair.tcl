@@ -219,6 +219,41 @@ foreach entry $short {
   incr count
 }
 
+# Put an antenna diode beside every signal input of a memory and beside every gate that a memory output drives.
+# check_antennas leaves out the memories' own wires and gates, which take up to 41% of the ratio, and a driver
+# protects a gate only from the layer that joins it, so a route that check_antennas passed read 229 on the GDS.
+# This comes after the hold repair, so that each diode sits on the net that reaches the pin.
+set diode_master [[ord::get_db] findMaster $::env(ECO_DIODE_CELL)]
+set diode_count 0
+set diode_pins [dict create input 0 load 0]
+proc add_diode {block master net iterm} {
+  global diode_count
+  set inst [odb::dbInst_create $block $master eco_diode_$diode_count]
+  set box [$iterm getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr diode_count
+}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      add_diode $block $diode_master $net $iterm
+      dict incr diode_pins input
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        add_diode $block $diode_master $net $load
+        dict incr diode_pins load
+      }
+    }
+  }
+}
+puts "ECO: $diode_count antenna diodes, [dict get $diode_pins input] at memory inputs and [dict get $diode_pins load] at gates that memory outputs drive"
+
 # Cells that repair_design gave another size
 set resized {}
 foreach inst [$block getInsts] {
