@@ -10,6 +10,20 @@ foreach corner $::env(CORNERS) {
 read_db $::env(ECO_SOURCE)/6_final.odb
 read_sdc $::env(ECO_SOURCE)/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Estimate the nets that the ECO changes with the slow corner's capacitance spread as sign-off spreads it (+12%),
+# like the extracted nets below. At the nominal values its slew repair left a new buffer's net at 0.504 ns in
+# sign-off (release record of release 1.5).
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $rc_file] \n] {
+  if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
+  set words [lrange $line 1 end]
+  set index [lsearch -exact $words -capacitance]
+  if {$index < 0} continue
+  lset words [expr {$index + 1}] [expr {1.12 * [lindex $words [expr {$index + 1}]]}]
+  [lindex $line 0] {*}$words -corner slow
+}
+close $rc_file
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
@@ -144,8 +158,86 @@ foreach end $chain_ends {
   $iterm connect $net
 }
 
-# Hold the nets that exceed the fanout limit only through antenna diodes.
+# Buffer every memory output whose loads reach beyond ECO_MEMORY_REACH (x plus y) from its pin, with the buffer at
+# the pin. A memory output may drive 64 fF, and rerouting its net around the diodes below made one 23% longer,
+# 69.4 fF at sign-off's slow corner (release record of release 1.5).
+set memory_buffers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+    set pin_box [$iterm getBBox]
+    set loads {}
+    set reach 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set box [$load getBBox]
+      set reach [expr {max($reach, abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]))}]
+      lappend loads [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+    if {[ord::dbu_to_microns $reach] <= $::env(ECO_MEMORY_REACH)} continue
+    set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
+    insert_buffer -buffer_cell $::env(ECO_MEMORY_BUFFER) -load_pins $loads -location $location \
+      -buffer_name eco_memory_$memory_buffers -net_name eco_memory_net_$memory_buffers
+    puts "ECO: [$macro getName]/[[$iterm getMTerm] getName] reaches [format %.1f [ord::dbu_to_microns $reach]] um, one $::env(ECO_MEMORY_BUFFER) added"
+    incr memory_buffers
+  }
+}
+puts "ECO: $memory_buffers memory outputs buffered"
+
+# Put an antenna diode beside every signal input of a memory and beside every gate that a memory output drives.
+# check_antennas leaves out the memories' own wires and gates, which take up to 41% of the ratio, and a driver
+# protects a gate only from the layer that joins it, so a route that check_antennas passed read 229 on the GDS.
+# The diodes are placed before the slew repair, which must see their wires: added after it, they left 15 memory
+# inputs over the slew limit and two memory outputs over their capacitance limit.
+set diode_master [[ord::get_db] findMaster $::env(ECO_DIODE_CELL)]
+set diode_pins {}
+set diode_count [dict create input 0 load 0]
+proc add_diode {block master net iterm} {
+  global diode_pins
+  set inst [odb::dbInst_create $block $master eco_diode_[llength $diode_pins]]
+  set box [$iterm getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  lappend diode_pins [list $inst $iterm]
+}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      add_diode $block $diode_master $net $iterm
+      dict incr diode_count input
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        add_diode $block $diode_master $net $load
+        dict incr diode_count load
+      }
+    }
+  }
+}
+puts "ECO: [llength $diode_pins] antenna diodes, [dict get $diode_count input] at memory inputs and [dict get $diode_count load] at gates that memory outputs drive"
+
+# Place the diodes at the free sites nearest their pins, with every other cell held
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![$inst isFixed]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [dict get $before [$inst getName]]
+  }
+}
+
+# Hold the nets that exceed the fanout limit only through the global route's antenna diodes.
 # The resizer counts diodes as loads and sign-off does not, and buffers added for them broke capacitance and setup.
+# The diodes at the memories count here as loads, so that the repair can buffer a memory input bus.
 set fanout_limit 8
 set held {}
 foreach net [$block getNets] {
@@ -155,7 +247,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     incr loads
-    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp" && ![string match eco_diode_* [[$iterm getInst] getName]]} {
       incr diodes
     }
   }
@@ -219,40 +311,20 @@ foreach entry $short {
   incr count
 }
 
-# Put an antenna diode beside every signal input of a memory and beside every gate that a memory output drives.
-# check_antennas leaves out the memories' own wires and gates, which take up to 41% of the ratio, and a driver
-# protects a gate only from the layer that joins it, so a route that check_antennas passed read 229 on the GDS.
-# This comes after the hold repair, so that each diode sits on the net that reaches the pin.
-set diode_master [[ord::get_db] findMaster $::env(ECO_DIODE_CELL)]
-set diode_count 0
-set diode_pins [dict create input 0 load 0]
-proc add_diode {block master net iterm} {
-  global diode_count
-  set inst [odb::dbInst_create $block $master eco_diode_$diode_count]
-  set box [$iterm getBBox]
-  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  incr diode_count
-}
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    if {[$iterm isInputSignal]} {
-      add_diode $block $diode_master $net $iterm
-      dict incr diode_pins input
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-        add_diode $block $diode_master $net $load
-        dict incr diode_pins load
-      }
-    }
+# Move each diode to the net that reaches its pin now, since a hold cell or a repair buffer in front of a
+# memory input or a gate takes the pin onto a net of its own
+set moved 0
+foreach entry $diode_pins {
+  lassign $entry diode pin
+  set net [$pin getNet]
+  set diode_input [$diode findITerm A]
+  if {[$diode_input getNet] ne $net} {
+    $diode_input disconnect
+    $diode_input connect $net
+    incr moved
   }
 }
-puts "ECO: $diode_count antenna diodes, [dict get $diode_pins input] at memory inputs and [dict get $diode_pins load] at gates that memory outputs drive"
+puts "ECO: $moved antenna diodes moved to the net that reaches their pin"
 
 # Cells that repair_design gave another size
 set resized {}

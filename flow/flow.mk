@@ -72,10 +72,11 @@ finish: route
 FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/vauxite/base
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/vauxite/eco
 
-# Delay cell, hold margin (ns), slew and capacitance margin (%), shortest buffer chain taken out, and the size and
-# setup slack (ns) below which the slew repair's buffers are sized up, of the ECO
+# Delay cell, hold margin (ns), slew and capacitance margin (%), shortest buffer chain taken out, the size and
+# setup slack (ns) below which the slew repair's buffers are sized up, the antenna diode, and the reach (um, x plus y)
+# beyond which a memory output gets a buffer, of the ECO
 ECO_SETTINGS = ECO_HOLD_CELL=sg13g2_dlygate4sd1_1 ECO_HOLD_MARGIN=0.1 ECO_SLEW_MARGIN=15 ECO_CHAIN_MIN=4 ECO_SIZE_CELL=sg13g2_buf_8 ECO_SIZE_SLACK=0.3 \
-  ECO_DIODE_CELL=sg13g2_antennanp
+  ECO_DIODE_CELL=sg13g2_antennanp ECO_MEMORY_REACH=200 ECO_MEMORY_BUFFER=sg13g2_buf_4
 
 eco: finish
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
