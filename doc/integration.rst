@@ -13,7 +13,7 @@ Drive ``clk`` at 139.91 MHz, locked to 13 times the symbol rate. Drive
 second ``clk`` edge. The block times every path between the two clocks in one
 core period and balances its two trees to within 150 ps at the slow corner.
 At that corner both trees reach the registers about 2.00 ns after the pins
-(``clk`` 2.011 ns, ``axi_clk`` 1.989 ns in release 1.4), and the constraints
+(``clk`` 2.011 ns, ``axi_clk`` 1.989 ns in release 1.5), and the constraints
 limit the slew on every clock path to 0.30 ns, the pins included.
 
 The constraints take each ``axi_clk`` edge to reach its pin together with the
@@ -22,7 +22,7 @@ so the chip must deliver ``axi_clk`` within this window around that edge (a
 negative figure is an earlier ``axi_clk`` edge). It comes from the worst setup
 and hold slack of the paths between the two clocks at each corner, with the
 constraints' uncertainty and derates, in a flat timing run of each
-revision's release 1.4 package (netlist, SPEF and functional constraints,
+revision's release 1.5 package (netlist, SPEF and functional constraints,
 ``make clock-window``). Revision A1 adds paths between the clocks (a STATUS
 read's clear strobe into the saturation flag, the flag into bit 3 of the
 read data); the window is bound by the same paths in both revisions:
@@ -36,23 +36,23 @@ read data); the window is bound by the same paths in both revisions:
      - both revisions
      - bound by
    * - slow
+     - -0.620 to +0.603 ns
+     - -0.619 to +0.605 ns
      - -0.619 to +0.603 ns
-     - -0.618 to +0.605 ns
-     - -0.618 to +0.603 ns
      - hold of ``axi_clk`` to ``clk`` at ``u_align.skew_in_use[3]`` (early),
        hold of ``clk`` to ``axi_clk`` at ``u_regs.s_axi_rdata[23]`` (late)
    * - typical
-     - -0.353 to +0.361 ns
+     - -0.354 to +0.361 ns
      - -0.353 to +0.362 ns
      - -0.353 to +0.361 ns
      - the same
    * - fast
-     - -0.205 to +0.204 ns
-     - -0.205 to +0.204 ns
-     - -0.205 to +0.204 ns
+     - -0.206 to +0.204 ns
+     - -0.206 to +0.204 ns
+     - -0.206 to +0.204 ns
      - the same
 
-Over all three corners and both revisions that is -0.205 to +0.204 ns. The
+Over all three corners and both revisions that is -0.206 to +0.204 ns. The
 Liberty views of the package hold only the ports' arcs, so a chip timed with
 them never checks the paths between the two clocks; only a flat timing run
 with the block's netlist and SPEF does.
@@ -175,19 +175,20 @@ revision 0.1.4 (``libs.ref/sg13g2_stdcell/lib`` in the kit), at
 ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, with the
 kit's SRAM views. The timing models and parasitics of the hand-off packages
 come from the same files. If your flow still reads revision 0.1.3, the copy
-that the flow platform ships, the final A0 layout of release 1.4 keeps
-positive slack with it too. As extracted, revision 0.1.3 gives A0 setup
+that the flow platform ships, note that only release 1.4's A0 layout was
+timed with it, and it kept positive slack. As extracted, revision 0.1.3 gave A0 setup
 slack of +0.264 ns (func) and +2.266 ns (shift) at the slow corner, and hold
 slack of at least +0.284 ns at the slow and +0.094 ns at the fast corner in
 both modes
 (``make fill-timing`` with ``STDCELL_LIB_DIR`` set to the platform's folder,
-run release-1.4; runs/fill_timing_1_4).
+run release-1.4; runs/fill_timing_1_4). Release 1.5's layout was not timed
+with revision 0.1.3.
 
 Crosstalk delay and noise were not analysed, neither by the flow nor by
 sign-off. Both time the coupling capacitance of the extraction as if it were
 grounded. In sign-off's slow-corner extraction of the final A0 layout
-(run release-1.4), coupling is 133.9 pF of the 398.6 pF of signal wire
-capacitance (33.6%), as ``scripts/spef_coupling.py`` counts it.
+(run release-1.5), coupling is 133.8 pF of the 399.3 pF of signal wire
+capacitance (33.5%), as ``scripts/spef_coupling.py`` counts it.
 Run your crosstalk analysis on the chip with
 the block's parasitics; the block's setup margin at the slow corner is given
 in the README of each release.
@@ -258,42 +259,42 @@ filled and Metal1 fills at 0.42 um:
      - release 1.0 fill
      - release 1.1 fill
      - release 1.2 fill
-     - release 1.4 fill
+     - release 1.5 fill
    * - Metal1
      - 35 to 60%
      - 26.4%
      - 36.5%
      - 36.4%
      - 35.8%
-     - 38.65%
+     - 38.62%
    * - Metal2
      - 35 to 60%
      - 12.3%
      - 24.5%
      - 36.0%
      - 35.4%
-     - 35.92%
+     - 35.86%
    * - Metal3
      - 35 to 60%
      - 15.5%
      - 26.5%
      - 38.4%
      - 37.8%
-     - 38.89%
+     - 38.88%
    * - Metal4
      - 35 to 60%
      - 10.0%
      - 32.6%
      - 37.9%
      - 36.6%
-     - 36.74%
+     - 36.50%
    * - Metal5
      - 35 to 60%
      - 5.3%
      - 36.2%
      - 35.3%
      - 47.5%
-     - 47.61%
+     - 47.58%
    * - TopMetal1
      - 25 to 70%
      - 5.8%
@@ -307,12 +308,12 @@ filled and Metal1 fills at 0.42 um:
      - 34.5%
      - 34.5%
      - 33.9%
-     - 34.0%
+     - 34.1%
 
 Every global and window rule on Metal1 to Metal5 and TopMetal1 passes in
-A0 and in A1 on the release 1.4 layout, so the chip's density plan needs no share from the block on
-those layers. Metal2 passes by little (A0 35.92%, A1 35.87%, against 35%). Activ (34.0% in
-release 1.4; AFil.g) and TopMetal2 (0%, TM2.c)
+A0 and in A1 on the release 1.5 layout, so the chip's density plan needs no share from the block on
+those layers. Metal2 passes by little (A0 35.86%, A1 35.78%, against 35%). Activ (34.1% in
+release 1.5; AFil.g) and TopMetal2 (0%, TM2.c)
 break the kit's rules in the block's GDS and are left to the chip: TopMetal2
 fill over the block, and Activ and GatPoly fill, which the block does not
 draw.
@@ -320,9 +321,9 @@ draw.
 Fill couples to the wires. Neither sign-off's extraction nor the flow's
 reads fill, so ``make fill-timing`` draws every fill shape as a grounded wire
 and extracts again, which bounds the fill's effect from above. With the
-release 1.4 fill so drawn, setup at the slow corner and hold at the slow and
+release 1.5 fill so drawn, setup at the slow corner and hold at the slow and
 fast corners stay non-negative in both modes in A0, whose worst setup path
-keeps +0.0103 ns (release record of release 1.4). The floating fill itself was not extracted.
+keeps +0.0110 ns (release record of release 1.5). The floating fill itself was not extracted.
 
 Pins
 ----
@@ -331,6 +332,31 @@ The front end pins are on the west edge, the back end pins on the east edge,
 the AXI4-Lite pins and ``axi_clk``, ``axi_rst_n`` in the gap between the north
 macros, and ``clk``, ``rst_n`` and the test pins in the gap between the south
 macros. Signal pins use Metal2 to Metal5.
+
+Antennas
+--------
+
+Every signal input of the six SRAM macros and every standard cell input that
+an SRAM output drives has an antenna diode (``sg13g2_antennanp``) of its
+own. The routed-block ECO (``flow/eco_repair.tcl``) adds them before its
+slew repair, places each at the free site nearest its pin, and after its
+hold repair moves each to the net that then reaches its pin. The diodes of
+the macro inputs lie beyond the 10 um macro keep-out: 1,274 at macro inputs,
+tied inputs included, and 134 at the gates that the macros drive. An SRAM
+output whose loads lie more than 200 um (x plus y) from its pin drives an
+``sg13g2_buf_4`` beside the pin, and that buffer's input is the gate with
+the diode (25 outputs in release 1.5).
+
+The flow's own antenna check does not see a macro's internal wires and
+gates, and it counts a driver's diffusion once any layer joins it to the
+net. The macros' LEF files give their own wires a ratio of up to 82.4 on an
+input (``A_ADDR[7]`` of the dual-port macros), 41% of the limit. ``make
+antenna`` therefore runs a copy of the kit's antenna deck on the GDS of both
+revisions in which a layer's metal counts unless a diode or a driver is
+joined by that layer or one below, and every gate is held to the ratio of
+200 (Ant.b). A revision takes about 12 minutes on 4 threads, and ``make
+antenna`` runs the two side by side. A metal-only change to a net at a macro
+pin keeps that pin's diode, since the diodes are in A0's placement.
 
 Hand-off views
 --------------
@@ -501,4 +527,4 @@ longer than its driver can drive within the data-path slew limit through a
 chain of free spare inverters, buffered multiplexers or NAND gates used as
 inverters. The spare cells that A1 uses are the rows of A1's spare map
 (``vauxite_spares.csv`` in A1's package) whose state is ``used``: 128
-cells in release 1.4.
+cells in releases 1.4 and 1.5.

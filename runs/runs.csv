@@ -102,3 +102,12 @@ ci-trial-c135c7e,2026-12-26,c135c7e clean clone,.ci/run with an empty HOME,,,,,,
 fill-timing-a1-1.4,2026-12-26,release-1.4-full build (14c6fe4),make fill-timing FILL_TIMING_VARIANT=a1,0.0077,,0.0885,,,,"fill grounded: setup slow func +0.0077 (lane_sum[27]), shift +1.9898; hold fast +0.0885; signal capacitance slow 402.6 -> 452.9 pF; 4 min 51 s on 8 threads"
 clock-window-a1-1.4,2026-12-26,release-1.4-a1 package (14c6fe4),make clock-window HANDOFF_DIR=<build>/handoff/a1,,,,,,,"axi_clk window of A1: slow -0.618 to +0.605, typ -0.353 to +0.362, fast -0.205 to +0.204 ns; bound by the same endpoints as A0 (s_axi_rdata[23], skew_in_use[3]); both revisions -0.205 to +0.204 ns; release-1.4-full's A1 package gave the same lines"
 ci-trial-5918b98,2026-12-26,5918b98 clean clone,.ci/run with an empty HOME,,,,,,,8 passed 0 failed in 614 s
+antenna-1.4-layout,2026-12-27,8f64a52 ECO and fill on this session's routed block,make eco then scripts/antenna_strict.py (4 threads),,,,,,,"strict antenna check FAIL: Ant.b_Metal4 to TopMetal2, 2 gates inside u_decoder.u_soft_input_1.u_macro at (1089.55, 1171.44) and (1089.55, 1173.25) um, ratio 228.4; 12 min"
+release-1.5-first,2026-12-27,97338ee on a build emptied at the session's start,make eco then make signoff (8 threads) stopped after A0's sign-off,,,,,,,"1408 diodes added after the hold repair; strict antenna check PASS on its GDS (12 min); A0 sign-off electrical FAIL: 15 pins over 0.50 ns (survivor A_BM[15] 0.5303 ns), 2 SRAM outputs over 64 fF (B_DOUT[30] 70.13 fF); a repeat of the ECO gave a GDS equal to the first by strmcmp"
+release-1.5-second,2026-12-27,diodes before the slew repair (not committed alone),make signoff (8 threads) stopped after A0's electrical check,,,,,,,"electrical FAIL: 3 pins over 0.50 ns (place17755/A 0.5041 ns, on a sg13g2_buf_1 net of 390 um that the slew repair added), 2 SRAM outputs over 64 fF (reliability B_DOUT[1] 69.43 fF, survivor B_DOUT[27] 65.01 fF)"
+fill-timing-a0-1.5,2026-12-27,release-1.5 build (6a52b9a),make fill-timing on a copy of the build,0.0110,,0.0712,,,,"fill grounded: setup slow func +0.0110 (lane_sum[27]), shift +1.9878; as extracted +0.0230; hold fast +0.0712 as extracted (u_survivor B_REN), +0.0889 grounded; slow hold +0.2521 / +0.2924"
+clock-window-a0-1.5,2026-12-27,release-1.5 A0 package (6a52b9a),make clock-window on a copy of the package,,,,,,,"axi_clk window of A0: slow -0.620 to +0.603, typ -0.354 to +0.361, fast -0.206 to +0.204 ns; same bounding endpoints as release 1.4"
+ci-trial-6a52b9a,2026-12-27,6a52b9a clean clone,.ci/run with an empty HOME,,,,,,,"10 passed 0 failed in 740 s; the output phase bad-input grep was then tightened (a pipe to head had hidden its status)"
+fill-timing-a1-1.5,2026-12-27,release-1.5 build (6a52b9a),make fill-timing FILL_TIMING_VARIANT=a1 on a copy of the build,0.0085,,0.0712,,,,"fill grounded: setup slow func +0.0085 (lane_sum[27]), shift +1.9882; as extracted +0.0205; hold fast +0.0712 as extracted, +0.0889 grounded; recursion loop at least +0.2648 grounded; signal capacitance slow 403.2 -> 453.4 pF"
+clock-window-a1-1.5,2026-12-27,release-1.5 A1 package (6a52b9a),make clock-window on a copy of the package,,,,,,,"axi_clk window of A1: slow -0.619 to +0.605, typ -0.353 to +0.362, fast -0.206 to +0.204 ns; both revisions -0.206 to +0.204 ns over all corners"
+release-1.5,2026-12-27,6a52b9a on the build of release-1.5-first,make signoff SIGNOFF_FLAGS=--record (8 threads),0.0230,0.000,0.0712,0,0,958847,"SIGNOFF PASS vauxite 30 (faults included) and vauxite_a1 30; 25 SRAM outputs buffered, 1408 diodes, 2604 nets rerouted; worst data slew 0.4932 ns; 61.19 / 61.20 mW; make antenna PASS on both GDS (12 min each, side by side); A1 128 spare cells, 14 layers differ; read-backs PASS; make checks PASS with bad inputs; 2 h 31 min from the ECO on"

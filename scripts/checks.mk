@@ -104,8 +104,8 @@ x-after-reset-detects:
 output-phase-detects:
 	@mkdir -p $(CHECKS_BUILD)
 	! scripts/output_phase.sh tests/faults/release_phase_early.patch > $(CHECKS_BUILD)/output_phase_detects.log 2>&1
-	grep "^ERROR: be_valid in slot phase 3 of the count from the rst_n release, expected phase 4" \
-	  $(CHECKS_BUILD)/output_phase_detects.log | head -1
+	grep -m 1 "^ERROR: be_valid in slot phase 3 of the count from the rst_n release, expected phase 4" \
+	  $(CHECKS_BUILD)/output_phase_detects.log
 
 targets-detects:
 	@mkdir -p $(CHECKS_BUILD)
