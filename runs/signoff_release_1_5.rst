@@ -278,4 +278,10 @@ sign-off's slow-corner extraction of A0 (``scripts/spef_coupling.py``):
 
    slow_1p08V_125C.spef: 55502 nets, D_NET total 399.3 pF, ground 265.5 pF, coupling 133.8 pF, coupling share 33.5%
 
-RELEASE_CHECK_TEXT
+Not run
+-------
+
+Release 1.5 was not rebuilt by one ``make signoff`` from an empty build
+folder. Its layout was not timed with the Liberty of revision 0.1.3, and
+crosstalk was not analysed. ``make antenna`` reports only the gates over the
+ratio, so the margin that the diodes leave was not measured.
