@@ -12,8 +12,7 @@ read_sdc $::env(ECO_SOURCE)/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Estimate the nets that the ECO changes with the slow corner's capacitance spread as sign-off spreads it (+12%),
-# like the extracted nets below. At the nominal values its slew repair left a new buffer's net at 0.504 ns in
-# sign-off (release record of release 1.5).
+# like the extracted nets below, so that the slew repair's own buffers meet sign-off's limit.
 set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
 foreach line [split [read $rc_file] \n] {
   if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
@@ -159,8 +158,7 @@ foreach end $chain_ends {
 }
 
 # Buffer every memory output whose loads reach beyond ECO_MEMORY_REACH (x plus y) from its pin, with the buffer at
-# the pin. A memory output may drive 64 fF, and rerouting its net around the diodes below made one 23% longer,
-# 69.4 fF at sign-off's slow corner (release record of release 1.5).
+# the pin. A memory output may drive 64 fF, and a net rerouted around the diodes below can run well past its estimate.
 set memory_buffers 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
@@ -188,9 +186,8 @@ puts "ECO: $memory_buffers memory outputs buffered"
 
 # Put an antenna diode beside every signal input of a memory and beside every gate that a memory output drives.
 # check_antennas leaves out the memories' own wires and gates, which take up to 41% of the ratio, and a driver
-# protects a gate only from the layer that joins it, so a route that check_antennas passed read 229 on the GDS.
-# The diodes are placed before the slew repair, which must see their wires: added after it, they left 15 memory
-# inputs over the slew limit and two memory outputs over their capacitance limit.
+# protects a gate only from the layer that joins it, so a route that check_antennas passes can break the limit on
+# the GDS. The diodes are placed before the slew repair, which must see their wires.
 set diode_master [[ord::get_db] findMaster $::env(ECO_DIODE_CELL)]
 set diode_pins {}
 set diode_count [dict create input 0 load 0]

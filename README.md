@@ -108,48 +108,50 @@ routed-block ECO on the routed block that the flow builds as in release
 
 What changed from release 1.4:
 
-- The routed-block ECO (`flow/eco_repair.tcl`) places an `sg13g2_antennanp`
-  beside every signal input of the six SRAM macros, tied inputs included
-  (1,274), and beside every gate that an SRAM output drives (134), at the
-  free site nearest the pin, before its slew repair. After the hold repair
-  it moves each diode to the net that then reaches its pin. On release
-  1.4's layout, two gates inside `u_decoder.u_soft_input_1.u_macro` on one
-  net reached an antenna ratio of 228.4 against 200 from Metal4 up, once the
-  macro's own wires and gates were counted (run antenna-1.4-layout). Neither
-  the flow's antenna check nor sign-off's counts them.
+- Every signal input of the six SRAM macros, tied inputs included, has an
+  antenna diode (`sg13g2_antennanp`) at the free site nearest its pin
+  (1,274), and so has every gate that an SRAM output drives (134). The
+  routed-block ECO (`flow/eco_repair.tcl`) places them before its slew
+  repair and, after its hold repair, moves each to the net that then reaches
+  its pin.
 - The same ECO buffers every SRAM output whose loads lie more than 200 um (x
-  plus y) from its pin with an `sg13g2_buf_4` beside the pin (25 outputs),
+  plus y) from its pin, with an `sg13g2_buf_4` beside the pin (25 outputs),
   and estimates the nets that it changes with the slow corner's capacitance
-  12% higher, as sign-off spreads it. Rerouting the nets around the new
-  diodes had made one SRAM output net 23% longer.
+  12% higher, as sign-off spreads it.
 - `make antenna` judges the antenna ratio on both revisions' GDS with the
   macros' own wires and gates, where a diode or a driver protects a gate
   only from the layer that joins it (integration notes, Antennas). It runs
-  in `make checks`, and `make antenna-detects` runs it on two small layouts
-  in CI.
+  in `make checks`. On release 1.4's layout it finds two gates inside
+  `u_decoder.u_soft_input_1.u_macro`, on one net, at a ratio of 228.4 from
+  Metal4 up (run antenna-1.4-layout), which neither the flow's antenna check
+  nor sign-off's counts. `make antenna-detects` runs it on two small
+  layouts in CI.
 - A second testbench of the top (`tests/output_phase_tb.sv`) checks that
   every `be_valid` falls in slot phase 4 counted from the core reset's
   release, across four resets in mid-stream. The main testbench takes the
-  slot phase from the first output, so decisions released one cycle early
-  (`RELEASE_PHASE` of `rtl/decision_output.sv` at 2) passed it. Sign-off
-  runs the new testbench in its coverage and mutation checks, and its fault
-  check plants that change (`tests/faults/release_phase_early.patch`) and
-  requires `make output-phase` to fail. CI runs the fault check in `make
-  function` and `make output-phase-detects`.
+  slot phase from the first output. Sign-off runs the new testbench in its
+  coverage and mutation checks, and its fault check plants decisions
+  released one cycle early (`tests/faults/release_phase_early.patch`,
+  `RELEASE_PHASE` of `rtl/decision_output.sv` at 2) and requires `make
+  output-phase` to fail. CI runs the fault check in `make function` and
+  `make output-phase-detects`.
 
 Both revisions were built and signed off in run release-1.5
 (runs/signoff_release_1_5.rst): `make signoff SIGNOFF_FLAGS=--record` at
 commit 6a52b9a, on a build whose stages up to the routed block were built
 from an empty folder earlier in the same session, printed `SIGNOFF PASS
 vauxite: 30 passed` (with the fault check) and `SIGNOFF PASS vauxite_a1: 30
-passed`, read back both packages, and passed `make checks`, whose antenna
-check found no gate over the ratio in either revision, with its bad-input
-tests. A1's ECO took the same 128 spare cells as in release 1.4, and its GDS
-differs from A0's on 14 metal, via and fill layers and on no other.
+passed`, read back both packages, and passed `make checks` with its
+bad-input tests. Its antenna check found no gate over the ratio in either
+revision. A1's ECO took 128 spare cells from 53 groups, as in release 1.4,
+and A1's GDS differs from A0's on 14 metal, via and fill layers and on no
+other.
 
 To rebuild both revisions, clone the repository at commit 6a52b9a or a later
 commit, make `build/` an empty folder (or a link to one on a larger disk)
-and run `make signoff`. Release 1.5 was not built in one run from an empty
+and run `make signoff`. Later commits change the comments of
+`flow/eco_repair.tcl`, which makes a build folder of 6a52b9a redo the ECO,
+and documents. Release 1.5 was not built in one run from an empty
 folder; release 1.4's run of that kind took 2 h 57 min on 8 threads.
 
 Release 1.4 (the A/53 trellis code, runs/signoff_release_1_4.rst) can be
@@ -242,6 +244,7 @@ platform's LEFs.
 | `make a1-eco`, `make handoff-a1` | revision A1 from A0's final database, and its hand-off views and layer comparison in build/handoff/a1 |
 | `make handoff-readback` | reads a hand-off package back in OpenROAD at each corner (`HANDOFF_DIR`, default build/handoff) |
 | `make checks` | the project's own checks (scan shift, four-state reset, output slot phase, floorplan and clock targets, equal latency, clock slew, A0/A1 layer comparison, metal density and antenna ratios of both revisions) and their bad-input tests |
+| `make output-phase` | the output phase testbench on the RTL, built with Verilator and the kit's SRAM models, in build/checks/output_phase |
 | `make antenna` | antenna ratios on both revisions' GDS with the macros' own wires and gates, a diode or driver protecting only from the layer that joins it (`ANTENNA_VARIANTS`, default `eco a1`), in build/checks/antenna |
 | `make signoff` | both revisions to GDS, the full `signoff run` of each, the read-back of both packages, then `make checks` |
 | `sh tests/formal/run_mutant.sh` | the proof that the surviving mutant of rtl/decoder_traceback.sv:152 can't reach the decoder's ports (about 14 min, outside CI) |
