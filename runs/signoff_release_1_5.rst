@@ -278,6 +278,25 @@ sign-off's slow-corner extraction of A0 (``scripts/spef_coupling.py``):
 
    slow_1p08V_125C.spef: 55502 nets, D_NET total 399.3 pF, ground 265.5 pF, coupling 133.8 pF, coupling share 33.5%
 
+Release check
+-------------
+
+``signoff run --release`` then ran on each revision, side by side, each with
+an output folder of its own, against the records just written in
+``runs/signoff.csv`` (the file committed with this record):
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 19 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vauxite: 31 passed; not applicable: frozen, rebuilt, levels
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vauxite_a1: 31 passed; not applicable: rebuilt, levels, faults
+
+Both note that the kit's extra DRC rules were not run in a release run of
+over 10,000 cells; the runs with ``--record`` above ran them, with no
+violation.
+
 Not run
 -------
 

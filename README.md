@@ -143,7 +143,9 @@ from an empty folder earlier in the same session, printed `SIGNOFF PASS
 vauxite: 30 passed` (with the fault check) and `SIGNOFF PASS vauxite_a1: 30
 passed`, read back both packages, and passed `make checks` with its
 bad-input tests. Its antenna check found no gate over the ratio in either
-revision. A1's ECO took 128 spare cells from 53 groups, as in release 1.4,
+revision. Last, `signoff run --release` passed on both revisions against
+the records just written (`SIGNOFF PASS vauxite: 31 passed`, `SIGNOFF PASS
+vauxite_a1: 31 passed`, record 17 of 17 each). A1's ECO took 128 spare cells from 53 groups, as in release 1.4,
 and A1's GDS differs from A0's on 14 metal, via and fill layers and on no
 other.
 
