@@ -37,7 +37,7 @@ standard-cell Liberty, revision 0.1.4, at `slow_1p08V_125C`,
 | antennas | Ant.b: at most 200 on every gate, the macros' own wires and gates included | no gate over 200 in A0 or in A1 (`make antenna`); release 1.4: 228.4 on one net into `u_decoder.u_soft_input_1.u_macro`; sign-off's own antenna check passed in A0 and in A1 | release-1.5, `make antenna`; release 1.4's layout: run antenna-1.4-layout |
 | throughput | one symbol per 13 cycles | 13,000 cycles per 1,000 symbols in A0 and in A1 | release-1.5, bench `workload` |
 | latency, equalizer output to decoded bits | at most 297 symbols, equal in both revisions | 290 symbols in A0 and in A1; every output in slot phase 4 after a core reset | release-1.5, bench `workload`, output phase testbench |
-| decoded bits | the ATSC A/53 trellis code, correct after lock | 0 wrong bits in 262,893 decoded outputs of the workload (full field, multipath, 25 dB); 0 wrong bits in the 828 data symbols of case `a53` (A/53 code, no echo, no noise); in A0 and in A1 | release-1.4, release-1.4-a1, bench `workload` and `adapt,case=a53` (RTL unchanged since) |
+| decoded bits | the ATSC A/53 trellis code, correct after lock | 0 wrong bits in 262,893 decoded outputs of the workload (full field, multipath, 25 dB); 0 wrong bits in the 828 data symbols of case `a53` (A/53 code, no echo, no noise); in A0 and in A1 | release-1.5, bench `workload` and `adapt,case=a53` |
 | size | about 31,000 cells | 42,773 logic cells at 64 feedback taps (corrected plan: about 43,000); 88,552 cells written by synthesis, single buffers included | release-1.5 (size) |
 | outline | about 1.6:1, 53%; die at most 2,700,000 um2 | 2026.56 x 1266.30 um core, 1.600:1, 53.2%; die 2,638,181 um2 | release-1.5, `make targets` |
 | clock trees | balanced within 150 ps at the slow corner | clk 2.011 ns, axi_clk 1.989 ns, 15 ps apart | release-1.5, `make targets` |
