@@ -113,3 +113,4 @@ clock-window-a1-1.5,2026-12-27,release-1.5 A1 package (6a52b9a),make clock-windo
 release-1.5,2026-12-27,6a52b9a on the build of release-1.5-first,make signoff SIGNOFF_FLAGS=--record (8 threads),0.0230,0.000,0.0712,0,0,958847,"SIGNOFF PASS vauxite 30 (faults included) and vauxite_a1 30; 25 SRAM outputs buffered, 1408 diodes, 2604 nets rerouted; worst data slew 0.4932 ns; 61.19 / 61.20 mW; make antenna PASS on both GDS (12 min each, side by side); A1 128 spare cells, 14 layers differ; read-backs PASS; make checks PASS with bad inputs; 2 h 31 min from the ECO on"
 ci-trial-9fed08d,2026-12-27,9fed08d clean clone,.ci/run with an empty HOME,,,,,,,"10 passed 0 failed in 945 s, beside both revisions' release runs; later commits change comments and documents only"
 release-1.5-check,2026-12-27,release-1.5 build (checkout at 6a52b9a with the runs/signoff.csv committed in 0f4b4f2),signoff run --release on each revision side by side,0.0230,,0.0712,,,,"SIGNOFF PASS vauxite 31 (faults included) and vauxite_a1 31; record 17 of 17 each; the kit's extra DRC rules not run in a release run"
+ci-trial-eb39a38,2026-12-27,eb39a38 clean clone,.ci/run with an empty HOME,,,,,,,"10 passed 0 failed in 706 s; the later commit changes the README only"
